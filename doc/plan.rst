@@ -1,0 +1,282 @@
+Coatimundi-TPD implementation plan
+==================================
+
+Coatimundi-TPD is the turbo product-code decoder of the satellite telemetry
+modem. It decodes frames of 64 x 64 soft values whose rows and columns are
+first-order Reed-Muller codes, with up to four iterations of max-log soft
+decoding. The block is ported from sky130 to IHP SG13G2 and closed as one
+flat block, ``tpd``, at 153.6 MHz (6.51 ns) with 14 two-port 256 x 32 SRAMs.
+The ports, packet formats and decoding arithmetic are in the interface
+specification. This note gives the architecture, the clocking, the
+floorplan and the budgets behind them.
+
+Block diagram
+-------------
+
+.. code-block:: text
+
+   in_* --> port regs --> tpd_parser --> tpd_dispatch --+--> engine 0 (7 SRAMs) --+
+                                                        +--> engine 1 (7 SRAMs) --+--> tpd_packer --> skid --> out_*
+
+   engine:  channel SRAMs (3) --+
+                                +--> tpd_tile_in --> tpd_fht --> tpd_search --> tpd_soft_out --> tpd_tile_out
+            extrinsic SRAMs (4) +         ^                                                       |
+                   ^                      |                                                       |
+                   +------------------ tpd_iter_ctrl (passes, groups, addresses) <----------------+
+                   +----------------------------- extrinsic writes <-------------------------------+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``tpd``
+     - Top. ``NUM_ENGINES`` engines (2, range 1 to 2), clock root buffer,
+       reset synchronizer, scan ports.
+   * - ``tpd_parser``
+     - Beat counting from ``in_sop``, packet kind, malformed-packet rules,
+       configuration in effect.
+   * - ``tpd_dispatch``
+     - Input port registers, ``in_ready``, engine alternation, frame buffer
+       claim, channel SRAM writes, per-frame configuration and sequence
+       number.
+   * - ``tpd_engine``
+     - One decoder engine with its three channel and four extrinsic SRAMs
+       and its 32-word result buffer.
+   * - ``tpd_iter_ctrl``
+     - Pass and group sequencing, read addresses, iteration count, early
+       stop.
+   * - ``tpd_tile_in``
+     - SRAM read capture, input sum ``y = 4 ch + scale e``, corner turn to
+       row or column halves.
+   * - ``tpd_fht``
+     - Fast Hadamard transform, 32 values a cycle, with the A-half store.
+       One 64-point, two 32-point or eight 8-point transforms.
+   * - ``tpd_search``
+     - Best and next three magnitudes per codeword, one 64-value vector a
+       cycle.
+   * - ``tpd_soft_out``
+     - Decisions, competitor, extrinsic with saturation, fallback
+       reliability, hard bits.
+   * - ``tpd_tile_out``
+     - Corner turn back to SRAM words, extrinsic writes, result words.
+   * - ``tpd_packer``
+     - Frames in arrival order, decoded-bit and status packets, two-entry
+       output skid buffer.
+   * - ``tpd_sram_2p``
+     - Wrapper of the two-port 256 x 32 SRAM (IHP
+       ``RM_IHPSG13_2P_256x32_c2_bm_bist``, sky130
+       ``sky130_sram_1kbyte_1rw1r_32x256_8``).
+   * - ``tpd_clock_gate``
+     - Wrapper of the clock gate with test enable (IHP ``sg13g2_slgcp_1``,
+       sky130 ``sky130_fd_sc_hd__sdlclkp_1``).
+   * - ``tpd_clock_buffer``
+     - Wrapper of the clock root buffer.
+   * - ``tpd_reset_sync``
+     - Two-stage reset synchronizer with the test-mode bypass.
+
+The wrappers for each kit are in ``rtl/ihp`` and ``rtl/sky130`` with the
+same module names and ports, and the build picks one folder. No other file
+differs between the kits.
+
+Memories
+--------
+
+Each engine has seven instances of one two-port macro. Port A writes and
+port B reads, and both clocks are ``clk``. The BIST inputs are tied
+inactive and ``A_DLY``, ``B_DLY`` are tied to 1, as the macro's datasheet
+requires. Read data is registered by flops placed at the DOUT pins.
+
+Channel SRAMs
+~~~~~~~~~~~~~
+
+The frame is 16 bands of 4 rows by 8 groups of 8 columns, so 128 tiles of
+4 x 8 values. Tile (band b, group g) of frame buffer f is at address
+``{f, b, g}``. Channel SRAM k holds bit k of each 3-bit value, and the value
+at tile row r, column c is at bit ``8r + c``. An input beat is one tile row,
+written with byte enable r, which both kits' macros support. Every address
+is used.
+
+Extrinsic SRAMs
+~~~~~~~~~~~~~~~
+
+A word holds a block of 4 rows by 2 columns, eight 4-bit values, with the
+value at block row r and block column q at bits ``4(2r + q) + 3 : 4(2r + q)``.
+Block (band b, column pair p) is in SRAM ``(b + p) mod 4`` at address
+``{0, b, p[4:2]}``. A 4 x 8 tile is then one word at one address in all four
+SRAMs, and a strip of 16 rows by 2 columns is one word in each SRAM at four
+different addresses. The column pass therefore writes a column pair as soon
+as both its columns are decoded. Addresses 128 to 255 are unused, because
+256 words is the shallowest two-port shape at this width.
+
+A tile is never read and written in the same cycle, because the macro has no
+conflict handling. The first pass of a frame ignores the extrinsic read
+data, so the memories need no clearing.
+
+Engine schedule
+---------------
+
+A row group is one band: 8 tile reads give 4 rows of 64 values. A column
+group is 8 columns: 16 tile reads give 8 columns of 64 values. The transform
+takes each row or column in two halves. The A halves (columns 0 to 31, or
+rows 0 to 31) are transformed and stored while the B tiles are still being
+read. The B halves then leave the transform as whole 64-value vectors on
+consecutive cycles, so the search and the extrinsic stage take one vector a
+cycle. Reads of consecutive groups run back to back, and a pass starts only
+after the previous pass's last write.
+
+The group loop runs from the first SRAM read of a group to its last
+extrinsic write. Counting P cycles from the edge that reads the last tile to
+the edge that writes the first word, a column group takes
+``16 + P + 1 + 16 - 1 = 32 + P`` cycles, so P must be 8 or less for the
+40-cycle target:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step, from the last tile's read edge
+     - Cycles
+   * - Read data registered at the macro
+     - 1
+   * - Input sum and corner-turn bank
+     - 1
+   * - Transform stages 0-2, then 3-5 with the A +/- B stage
+     - 2
+   * - Search, best and next three
+     - 2
+   * - Extrinsic, scale, saturation, driving the macro's write pins
+     - 2
+
+The macros' setup time on the write inputs is near zero at the slow corner,
+so the last extrinsic stage drives the write data and address without a
+further register. The cycle-by-cycle tables of both groups are in the
+engine schedule note, and ``scripts/check_loop.sh`` measures the loop for
+every code pair in both passes.
+
+A frame takes ``N x (120 + L_row + 112 + L_col)`` cycles plus a few for
+``N`` iterations: 15 further row groups of 8 reads, the last row group's
+loop, 7 further column groups of 16 reads and the last column group's loop.
+With ``L_row = 26`` and ``L_col = 40`` that is about 1,190 cycles for four
+iterations, against the 1,350 allowed to each engine, so the block accepts
+a frame about every 600 cycles with both engines busy.
+
+Frames go to engine 0, 1, 0 and so on. A new frame waits in the engine's
+second frame buffer, and ``in_ready`` falls only when that is full too. Each
+frame buffer has its own configuration register, loaded at the frame's
+``in_sop``, and the codes, iteration count and early-stop result travel with
+the result to the packer. An engine keeps its frame's decoded bits in a
+result buffer of 32 words until the packer has taken them, and starts its
+next frame only then. Early stop in one engine therefore never reorders the
+output.
+
+Clocks and reset
+----------------
+
+There is one clock, ``clk``, at 6.51 ns in functional mode. In scan shift the
+tester drives the same pin at 25 MHz, and the constraints name that clock
+``scan_clk`` (40 ns). There is no clock mux in the tree. The root buffer
+``tpd_clock_buffer`` drives the whole tree.
+
+``rst_n`` passes a two-stage synchronizer (``tpd_reset_sync``) whose stages
+have no reset of their own, so both the assertion and the release of the
+reset are aligned to ``clk``. The synchronized reset drives the asynchronous
+clear of every other register. In functional mode the handshake outputs
+therefore fall right after a clock edge, and stay low until the release has
+reached every register. ``test_mode`` bypasses the synchronizer, so that scan
+test controls the reset directly. The synchronizer's flops are kept out of
+the scan chains.
+
+Clock gates are instantiated through ``tpd_clock_gate`` for each engine's
+logic, each corner-turn bank, the transform's A store, the result buffers
+and the packer, with one level of gating on any path to keep the insertion
+delay down. Their test enable is ``scan_en``. The SRAM clock pins are never
+gated: the dispatcher writes an idle engine's channel SRAMs, and a macro with
+its enables low draws no clock power. An engine's gate enable includes a
+frame loaded in either buffer and its result being read.
+
+Scan
+----
+
+Flip-flops are swapped to ``sg13g2_sdfrbpq_1`` after the floorplan, and 16
+chains are stitched by location after the first global placement, balanced
+within 5%. The scan ports are declared in the RTL with the outputs tied low.
+``test_mode`` holds the SRAM enables low, so shift never writes a macro.
+
+Floorplan
+---------
+
+The die is 3:2 with the stream pins on its south (long) edge and the clock,
+reset and scan pins on its west edge. The core sits at least 20 um inside
+the die for the power ring.
+
+- Engine 0 takes the west half and engine 1 the east half, mirrored, so
+  both engines are equally far from the stream pins.
+- Each engine's seven SRAMs form one column at the core's west or east
+  edge, pins facing south (R0 for engine 0, MY for engine 1), starting at
+  the north edge. Each SRAM has a channel of at least 80 um below its pin
+  edge for its read capture flops, write drivers and the wires into the
+  engine. The three channel SRAMs are lowest in each column.
+- Each engine's logic fills the region between its SRAM column and the
+  die's centre line, so the channels of the seven SRAMs enter it at seven
+  heights.
+- The dispatcher, packer and port registers sit in a band along the south
+  edge, centred on the stream pins. The south pin order is written in
+  ``flow/tpd/pins_south.txt``.
+- ``clk`` is at mid-height of the west edge, so the trunk to the die's
+  centre is about 1.6 mm.
+
+The core is sized from the first synthesis with the scan flops counted,
+because the swap adds 14.5 um2 a flop after the floorplan::
+
+    core area = (synthesized cell area + 14.5 um2 x flops + 14 x 96,267 um2) / 0.62
+
+Power grid
+----------
+
+Metal1 rails are joined by via stacks to vertical TopMetal1 straps, which
+are the block's supply pins. Metal5 runs parallel to the rails, so Metal5
+straps are used only over the SRAM columns, as a macro grid that crosses the
+macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and joins
+TopMetal1. TopMetal2 is left to the chip. Signals route on Metal1 to
+Metal5, and TopMetal1 carries only supply.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Derivation
+   * - Port inputs
+     - 6.51 - 2.6 - 0.2 = 3.71 ns from an input pin to its first register,
+       which sits next to the pin.
+   * - Port outputs
+     - 6.51 - 3.3 - 0.2 = 3.01 ns from the last register to an output pin.
+   * - SRAM read path
+     - The macro's clock-to-output is 5.25 to 5.39 ns at the slow corner.
+       6.51 - 0.2 - 5.39 x 1.05 = 0.65 ns remain for wire, skew and the scan
+       flop's setup (0.13 to 0.49 ns), about 0.3 ns after setup, so the
+       capture flops sit at the DOUT pins. An early macro clock adds to it.
+   * - SRAM input hold
+     - The macro's hold times are 0.2 to 1.03 ns at slow (address 0.85 ns,
+       bit mask 1.03 ns at sharp slews) against about 0.4 ns of flop
+       clock-to-output. The macro clock pins are early leaves of the tree by
+       0.5 ns or more at the slow corner, and delay cells in the channels
+       take what remains.
+   * - Insertion delay
+     - 3.0 ns or less at slow. A 1.6 mm trunk, four or five levels of
+       fanout 8 and one gating level come to about 2.9 ns by estimate, so
+       the tree is designed and not left to defaults.
+   * - Static IR drop
+     - 3% of 1.08 V is 32 mV per rail. TopMetal1 straps are the fed pins.
+   * - Group loop
+     - 40 cycles (above).
+   * - Frame interval
+     - 1,350 cycles an engine, one frame every 675 cycles at the ports.
