@@ -1,0 +1,64 @@
+// Two-port 256x32 SRAM, port A writes and port B reads.
+module tpd_sram_2p (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        wr_en,
+  input  logic [7:0]  wr_addr,
+  input  logic [31:0] wr_data,
+  input  logic [3:0]  wr_byte_en,
+  input  logic        rd_en,
+  input  logic [7:0]  rd_addr,
+  output logic [31:0] rd_data
+);
+
+  logic        write_enable;
+  logic        read_enable;
+  logic [31:0] bit_enable;
+  logic [31:0] unused_a_dout;
+
+  // ENABLES
+  assign write_enable = wr_en & ~test_mode;
+  assign read_enable = rd_en & ~test_mode;
+  assign bit_enable = {{8{wr_byte_en[3]}}, {8{wr_byte_en[2]}}, {8{wr_byte_en[1]}}, {8{wr_byte_en[0]}}};
+
+  // MACRO
+  // The BIST port is tied inactive and A_DLY, B_DLY are tied high, as the
+  // macro's datasheet requires.
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(write_enable),
+    .A_WEN(write_enable),
+    .A_REN(1'b0),
+    .A_ADDR(wr_addr),
+    .A_DIN(wr_data),
+    .A_DLY(1'b1),
+    .A_DOUT(unused_a_dout),
+    .A_BM(bit_enable),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN(32'd0),
+    .A_BIST_BM(32'd0),
+    .B_CLK(clk),
+    .B_MEN(read_enable),
+    .B_WEN(1'b0),
+    .B_REN(read_enable),
+    .B_ADDR(rd_addr),
+    .B_DIN(32'd0),
+    .B_DLY(1'b1),
+    .B_DOUT(rd_data),
+    .B_BM(32'd0),
+    .B_BIST_CLK(1'b0),
+    .B_BIST_EN(1'b0),
+    .B_BIST_MEN(1'b0),
+    .B_BIST_WEN(1'b0),
+    .B_BIST_REN(1'b0),
+    .B_BIST_ADDR(8'd0),
+    .B_BIST_DIN(32'd0),
+    .B_BIST_BM(32'd0)
+  );
+
+endmodule

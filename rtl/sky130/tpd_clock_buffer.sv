@@ -1,0 +1,12 @@
+// Root clock buffer behind the clk pin.
+module tpd_clock_buffer (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  sky130_fd_sc_hd__clkbuf_16 u_cell (
+    .A(clk_in),
+    .X(clk_out)
+  );
+
+endmodule

@@ -1,0 +1,213 @@
+// Frame queue, pass sequencing, read addresses and early stop of one engine.
+module tpd_iter_ctrl
+  import tpd_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // FRAME BUFFERS
+  output logic buf_free,
+  output logic buf_index,
+  input  logic frame_load,
+  input  logic frame_load_index,
+  input  frame_cfg_t frame_load_cfg,
+  output logic busy,
+  output logic frame_waiting,
+
+  // RESULT
+  output logic res_valid,
+  output result_info_t res_info,
+  input  logic res_release,
+
+  // READS
+  output logic ch_rd_en,
+  output logic [7:0] ch_rd_addr,
+  output logic ext_rd_en,
+  output logic [7:0] ext_rd_addr,
+  output logic group_first_read,
+  output logic [3:0] read_tile,        // tile within the group
+  output logic [1:0] read_rotation,    // band mod 4
+
+  // PASS
+  output logic pass_column,
+  output logic pass_first,
+  output logic [2:0] pass_scale,
+  output logic [1:0] pass_code,
+  output logic [2:0] beta,
+  output logic [1:0] row_code,
+  output logic [1:0] col_code,
+  input  logic pass_done,              // last write of the pass issued this cycle
+  input  logic vector_valid,
+  input  logic vector_disagree
+);
+
+  // FRAME QUEUE
+  frame_cfg_t buffer_cfg [2];
+  logic [1:0] waiting;
+  logic head;                          // older waiting buffer when both wait
+  logic active_buffer;
+  logic start;
+  logic start_buffer;
+  logic finish;
+  logic [1:0] in_use;
+  frame_cfg_t cfg;
+
+  assign start = !busy && (waiting != 2'b00) && !res_valid;
+  assign start_buffer = (waiting == 2'b11) ? head : waiting[1];
+  assign cfg = buffer_cfg[active_buffer];
+
+  assign in_use[0] = waiting[0] | (busy & !active_buffer);
+  assign in_use[1] = waiting[1] | (busy & active_buffer);
+  assign buf_free = !(in_use[0] & in_use[1]);
+  assign buf_index = in_use[0];
+  assign frame_waiting = waiting != 2'b00;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_cfg[0] <= CFG_RESET;
+      buffer_cfg[1] <= CFG_RESET;
+    end else if (frame_load) begin
+      buffer_cfg[frame_load_index] <= frame_load_cfg;
+    end
+  end
+
+  logic [1:0] waiting_next;
+
+  always_comb begin
+    waiting_next = waiting;
+    if (start) waiting_next[start_buffer] = 1'b0;
+    if (frame_load) waiting_next[frame_load_index] = 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= 2'b00;
+      head <= 1'b0;
+    end else begin
+      waiting <= waiting_next;
+      if (waiting_next == 2'b11) head <= frame_load ? !frame_load_index : head;
+    end
+  end
+
+  // READ COUNTER
+  logic reading;
+  logic [6:0] read_count;
+  logic [2:0] half;                    // half-iteration h
+  logic [3:0] band;
+  logic [2:0] group;
+  logic next_pass;
+
+  assign band = pass_column ? read_count[3:0] : read_count[6:3];
+  assign group = pass_column ? read_count[6:4] : read_count[2:0];
+  assign ch_rd_en = reading;
+  assign ch_rd_addr = {active_buffer, band, group};
+  assign ext_rd_en = reading & !pass_first;
+  assign ext_rd_addr = {1'b0, band, group};
+  assign read_tile = pass_column ? band : {1'b0, group};
+  assign read_rotation = band[1:0];
+  assign group_first_read = reading & (pass_column ? read_count[3:0] == 4'd0 : read_count[2:0] == 3'd0);
+
+  // PASS END AND EARLY STOP
+  logic pass_disagree;
+  logic row_disagree;
+  logic disagree_total;
+  logic [1:0] iteration;
+  logic last_iteration;
+  logic stop_early;
+
+  assign disagree_total = pass_disagree | (vector_valid & vector_disagree);
+  assign iteration = half[2:1];
+  assign last_iteration = iteration == cfg.iter_m1;
+  assign stop_early = cfg.early_stop & !last_iteration & !row_disagree & !disagree_total;
+  assign finish = pass_done & pass_column & (last_iteration | stop_early);
+  assign next_pass = pass_done & !finish;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      active_buffer <= 1'b0;
+      reading <= 1'b0;
+      read_count <= '0;
+      half <= '0;
+    end else begin
+      if (start) begin
+        busy <= 1'b1;
+        active_buffer <= start_buffer;
+        half <= '0;
+      end else if (finish) begin
+        busy <= 1'b0;
+      end else if (next_pass) begin
+        half <= half + 3'd1;
+      end
+
+      if (start || next_pass) begin
+        reading <= 1'b1;
+        read_count <= '0;
+      end else if (reading) begin
+        reading <= read_count != 7'd127;
+        read_count <= read_count + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_disagree <= 1'b0;
+      row_disagree <= 1'b0;
+    end else begin
+      if (pass_done) begin
+        pass_disagree <= 1'b0;
+      end else if (vector_valid & vector_disagree) begin
+        pass_disagree <= 1'b1;
+      end
+      if (pass_done & !pass_column) row_disagree <= disagree_total;
+    end
+  end
+
+  // PASS PARAMETERS
+  logic [23:0] next_scales;
+  logic [1:0] next_row_code;
+  logic [1:0] next_col_code;
+  logic [2:0] next_half;
+
+  assign next_scales = start ? buffer_cfg[start_buffer].scales : cfg.scales;
+  assign next_row_code = start ? buffer_cfg[start_buffer].row_code : cfg.row_code;
+  assign next_col_code = start ? buffer_cfg[start_buffer].col_code : cfg.col_code;
+  assign next_half = start ? 3'd0 : half + 3'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_column <= 1'b0;
+      pass_first <= 1'b1;
+      pass_scale <= '0;
+      pass_code <= '0;
+    end else if (start || next_pass) begin
+      pass_column <= next_half[0];
+      pass_first <= next_half == 3'd0;
+      pass_scale <= next_scales[3*next_half +: 3];
+      pass_code <= next_half[0] ? next_col_code : next_row_code;
+    end
+  end
+
+  assign beta = cfg.beta;
+  assign row_code = cfg.row_code;
+  assign col_code = cfg.col_code;
+
+  // RESULT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      res_info <= '0;
+    end else if (finish) begin
+      res_valid <= 1'b1;
+      res_info.seq <= cfg.seq;
+      res_info.iterations <= {1'b0, iteration} + 3'd1;
+      res_info.early_stopped <= stop_early;
+      res_info.col_code <= cfg.col_code;
+      res_info.row_code <= cfg.row_code;
+    end else if (res_release) begin
+      res_valid <= 1'b0;
+    end
+  end
+
+endmodule

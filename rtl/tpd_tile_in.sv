@@ -1,0 +1,209 @@
+// Read capture, input sum and corner-turn bank feeding the transform with halves.
+module tpd_tile_in
+  import tpd_pkg::*;
+#(
+  parameter bit FORWARD_LAST_TILE = 1'b1   // 0: halves leave from the bank only, one cycle later
+) (
+  input  logic clk,                    // free-running, for the bank gates
+  input  logic eng_clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // READS
+  input  logic read_valid,
+  input  logic [3:0] read_tile,
+  input  logic [1:0] read_rotation,    // band mod 4
+  input  logic [3*32-1:0] ch_rd_data,  // SRAM k at [32k +: 32]
+  input  logic [4*32-1:0] ext_rd_data,
+
+  // PASS
+  input  logic pass_column,
+  input  logic pass_first,
+  input  logic [2:0] pass_scale,
+  input  logic [1:0] pass_code,
+
+  // HALVES TO THE TRANSFORM
+  output logic half_valid,
+  output logic half_b,
+  output logic [2:0] half_slot,
+  output logic [1:0] half_code,
+  output logic [32*8-1:0] half_y
+);
+
+  // READ SIDE-BAND
+  logic read_valid_1;
+  logic read_valid_2;
+  logic [3:0] read_tile_1;
+  logic [3:0] read_tile_2;
+  logic [1:0] read_rotation_1;
+  logic [3:0] pair_select [4];         // one-hot SRAM of pair j
+
+  always_ff @(posedge eng_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid_1 <= 1'b0;
+      read_valid_2 <= 1'b0;
+    end else begin
+      read_valid_1 <= read_valid;
+      read_valid_2 <= read_valid_1;
+    end
+  end
+
+  always_ff @(posedge eng_clk) begin
+    read_tile_1 <= read_tile;
+    read_tile_2 <= read_tile_1;
+    read_rotation_1 <= read_rotation;
+    for (int j = 0; j < 4; j++) begin
+      pair_select[j] <= 4'b0001 << (2'(j) + read_rotation_1);
+    end
+  end
+
+  // CAPTURE AT THE MACRO OUTPUTS
+  logic [3*32-1:0] ch_capture;
+  logic [4*32-1:0] ext_capture;
+
+  always_ff @(posedge eng_clk) begin
+    ch_capture <= ch_rd_data;
+    ext_capture <= ext_rd_data;
+  end
+
+  // INPUT SUM
+  // Pair j of the tile sits in extrinsic SRAM (band + j) mod 4.
+  logic [31:0] ext_pair [4];
+  logic [32*8-1:0] tile_y;             // value (r, c) at [8(8r + c) +: 8]
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      ext_pair[j] = '0;
+      for (int k = 0; k < 4; k++) begin
+        ext_pair[j] = ext_pair[j] | ({32{pair_select[j][k]}} & ext_capture[32*k +: 32]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      for (int c = 0; c < 8; c++) begin
+        logic signed [2:0] channel;
+        logic signed [3:0] extrinsic;
+        logic signed [7:0] product;
+        channel = {ch_capture[64 + 8*r + c], ch_capture[32 + 8*r + c], ch_capture[8*r + c]};
+        extrinsic = pass_first ? 4'sd0 : ext_pair[c/2][4*(2*r + c%2) +: 4];
+        product = extrinsic * $signed({1'b0, pass_scale});
+        tile_y[8*(8*r + c) +: 8] = 8'(4 * channel) + product;
+      end
+    end
+  end
+
+  // CORNER-TURN BANK
+  // Slot k holds tile k of the group (row group: g, column group: b).
+  logic [32*8-1:0] bank [16];
+  logic [15:0] bank_clk;
+
+  for (genvar k = 0; k < 16; k++) begin : g_bank
+    tpd_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(read_valid_2 && read_tile_2 == 4'(k)),
+      .test_enable(scan_en),
+      .gclk(bank_clk[k])
+    );
+
+    logic [32*8-1:0] slot_y;
+
+    always_ff @(posedge bank_clk[k]) begin
+      slot_y <= tile_y;
+    end
+
+    assign bank[k] = slot_y;
+  end
+
+  // HALF SEQUENCER
+  // The A halves of a group follow its last A tile, the B halves its last B tile. With
+  // FORWARD_LAST_TILE the first half of each run leaves in the cycle that tile is summed and
+  // takes that tile's values from the sum instead of the bank. This saves a cycle of the group
+  // loop, and puts the sum and the transform's first stage in one cycle.
+  logic trigger_valid;
+  logic [3:0] trigger_tile;
+  logic trigger_a;
+  logic trigger_b;
+  logic [2:0] last_slot;
+  logic next_valid;
+  logic next_b;
+  logic [2:0] next_slot;
+  logic half_live;
+
+  assign trigger_valid = FORWARD_LAST_TILE ? read_valid_1 : read_valid_2;
+  assign trigger_tile = FORWARD_LAST_TILE ? read_tile_1 : read_tile_2;
+  assign trigger_a = trigger_valid && trigger_tile == (pass_column ? 4'd7 : 4'd3);
+  assign trigger_b = trigger_valid && trigger_tile == (pass_column ? 4'd15 : 4'd7);
+  assign last_slot = pass_column ? 3'd7 : 3'd3;
+
+  always_comb begin
+    next_valid = half_valid && half_slot != last_slot;
+    next_b = half_b;
+    next_slot = half_slot + 3'd1;
+    if (trigger_a || trigger_b) begin
+      next_valid = 1'b1;
+      next_b = trigger_b;
+      next_slot = 3'd0;
+    end
+  end
+
+  always_ff @(posedge eng_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_valid <= 1'b0;
+      half_b <= 1'b0;
+      half_slot <= '0;
+      half_live <= 1'b0;
+    end else begin
+      half_valid <= next_valid;
+      half_b <= next_b;
+      half_slot <= next_slot;
+      half_live <= FORWARD_LAST_TILE & (trigger_a | trigger_b);
+    end
+  end
+
+  assign half_code = pass_code;
+
+  // READ-OUT SELECTS
+  // One-hot selects, copied for every four values of the half, so that each copy drives 32 gates.
+  logic [7:0] row_select [8];          // {half, row}
+  logic [15:0] column_select [8];      // {half, column}
+
+  always_ff @(posedge eng_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int copy = 0; copy < 8; copy++) begin
+        row_select[copy] <= '0;
+        column_select[copy] <= '0;
+      end
+    end else begin
+      for (int copy = 0; copy < 8; copy++) begin
+        row_select[copy] <= (next_valid && !pass_column) ? 8'b1 << {next_b, next_slot[1:0]} : 8'b0;
+        column_select[copy] <= (next_valid && pass_column) ? 16'b1 << {next_b, next_slot} : 16'b0;
+      end
+    end
+  end
+
+  // HALF READ-OUT
+  // Row half value i: slot 4h + i/8, entry (row, i mod 8). Column half value i: slot 8h + i/4, entry (i mod 4, column).
+  // The live values of a first half are row 0 (values 24 to 31) or column 0 (values 28 to 31) of the summed tile.
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      logic [7:0] value;
+      value = '0;
+      for (int k = 0; k < 8; k++) begin
+        value = value | ({8{row_select[i/4][k]}} & bank[4*(k/4) + i/8][8*(8*(k%4) + i%8) +: 8]);
+      end
+      for (int k = 0; k < 16; k++) begin
+        value = value | ({8{column_select[i/4][k]}} & bank[8*(k/8) + i/4][8*(8*(i%4) + k%8) +: 8]);
+      end
+      if (half_live && !pass_column && i >= 24) begin
+        value = tile_y[8*(i%8) +: 8];
+      end
+      if (half_live && pass_column && i >= 28) begin
+        value = tile_y[8*(8*(i%4)) +: 8];
+      end
+      half_y[8*i +: 8] = value;
+    end
+  end
+
+endmodule

@@ -1,0 +1,40 @@
+include = "signoff/tpd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/tpd/1_synth.v"
+def = "build/tpd/6_final.def"
+gds = "build/tpd/6_final.gds"
+
+# SRAMS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/tpd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tpd_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains are stitched after global placement"
+
+# RESET
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset pin is asynchronous; both its assertion and its release pass the two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the synchronizer is bypassed and the tester holds rst_n high during shift"
