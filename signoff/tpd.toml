@@ -10,6 +10,15 @@ gds = "build/tpd/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# OTHER PORTS
+# Clock, reset, test and scan pins get the stream ports' driver, load and budgets.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 # MODES
 [[mode]]
 name = "func"

@@ -1,0 +1,55 @@
+# SCAN CLOCK
+# The tester drives the scan clock on the core clock pin, so it takes the same tree.
+create_clock -name scan_clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.2 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# Ideal before the tree, propagated once the flow has built it
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Shift mode holds the shift enable high, so every flop loads its scan data pin and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds test mode high, so the reset bypasses the synchronizer and no SRAM is enabled.
+set_case_analysis 1 [get_ports test_mode]
+
+# PORT DRIVERS AND LOADS
+set stream_inputs [get_ports {in_data[*] in_valid in_sop in_eop in_cfg out_ready}]
+set stream_outputs [get_ports {in_ready out_data[*] out_valid out_sop out_eop out_status}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {clk rst_n}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $stream_inputs
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $scan_inputs
+set_load 0.02 $stream_outputs
+set_load 0.02 $scan_outputs
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+# SCAN PORTS
+set_input_delay {*}$outside -max 8.0 $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max 8.0 $scan_outputs
+set_output_delay {*}$outside -min 0.0 $scan_outputs
+
+# STREAM PORTS
+# Same budgets as in functional mode, against the scan clock.
+set_input_delay {*}$outside -max 2.6 $stream_inputs
+set_input_delay {*}$outside -min 0.0 $stream_inputs
+set_output_delay {*}$outside -max 3.3 $stream_outputs
+set_output_delay {*}$outside -min 0.0 $stream_outputs
+
+# RESET
+# With test mode high rst_n reaches the asynchronous clear of every flop through the bypass. It is asynchronous to
+# the scan clock, so its tree gets a bound of a quarter period instead of a budget, and no hold check.
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
