@@ -18,54 +18,33 @@ module tpd_fht
 );
 
   localparam int FHT_LATENCY = 2;
+  localparam int HALF_WIDTH = Y_WIDTH + 5;  // 32-point transform
 
   // Lower index of butterfly pair on a given bit of the position.
   function automatic int pair_low(input int pair, input int bit_index);
     return ((pair >> bit_index) << (bit_index + 1)) | (pair & ((1 << bit_index) - 1));
   endfunction
 
-  // A STORE
-  // An A half is kept as its y values only. Both halves are transformed together when the
-  // B half arrives, which needs far fewer flops than keeping transformed A values.
-  logic store_write;
-  logic store_clk;
-  logic [32*Y_WIDTH-1:0] store_q [8];
-
-  assign store_write = in_valid & ~in_half_b;
-
-  tpd_clock_gate u_store_gate (
-    .clk(clk),
-    .enable(store_write),
-    .test_enable(scan_en),
-    .gclk(store_clk)
-  );
-
-  always_ff @(posedge store_clk) begin
-    if (store_write) begin
-      store_q[in_slot] <= in_y;
-    end
-  end
-
   // STAGES ON BITS 0 TO 2
-  logic signed [Y_WIDTH-1:0] vector_y [64];
-  logic signed [Y_WIDTH:0] stage0 [64];
-  logic signed [Y_WIDTH+1:0] stage1 [64];
-  logic signed [Y_WIDTH+2:0] stage2 [64];
+  // Both halves share one 32-point unit, since an A half and a B half never arrive together.
+  logic signed [Y_WIDTH-1:0] half_y [32];
+  logic signed [Y_WIDTH:0] stage0 [32];
+  logic signed [Y_WIDTH+1:0] stage1 [32];
+  logic signed [Y_WIDTH+2:0] stage2 [32];
 
   always_comb begin
     for (int position = 0; position < 32; position++) begin
-      vector_y[position] = store_q[in_slot][Y_WIDTH*position +: Y_WIDTH];
-      vector_y[position + 32] = in_y[Y_WIDTH*position +: Y_WIDTH];
+      half_y[position] = in_y[Y_WIDTH*position +: Y_WIDTH];
     end
-    for (int pair = 0; pair < 32; pair++) begin
-      stage0[pair_low(pair, 0)] = (Y_WIDTH+1)'(vector_y[pair_low(pair, 0)]) + (Y_WIDTH+1)'(vector_y[pair_low(pair, 0) + 1]);
-      stage0[pair_low(pair, 0) + 1] = (Y_WIDTH+1)'(vector_y[pair_low(pair, 0)]) - (Y_WIDTH+1)'(vector_y[pair_low(pair, 0) + 1]);
+    for (int pair = 0; pair < 16; pair++) begin
+      stage0[pair_low(pair, 0)] = (Y_WIDTH+1)'(half_y[pair_low(pair, 0)]) + (Y_WIDTH+1)'(half_y[pair_low(pair, 0) + 1]);
+      stage0[pair_low(pair, 0) + 1] = (Y_WIDTH+1)'(half_y[pair_low(pair, 0)]) - (Y_WIDTH+1)'(half_y[pair_low(pair, 0) + 1]);
     end
-    for (int pair = 0; pair < 32; pair++) begin
+    for (int pair = 0; pair < 16; pair++) begin
       stage1[pair_low(pair, 1)] = (Y_WIDTH+2)'(stage0[pair_low(pair, 1)]) + (Y_WIDTH+2)'(stage0[pair_low(pair, 1) + 2]);
       stage1[pair_low(pair, 1) + 2] = (Y_WIDTH+2)'(stage0[pair_low(pair, 1)]) - (Y_WIDTH+2)'(stage0[pair_low(pair, 1) + 2]);
     end
-    for (int pair = 0; pair < 32; pair++) begin
+    for (int pair = 0; pair < 16; pair++) begin
       stage2[pair_low(pair, 2)] = (Y_WIDTH+3)'(stage1[pair_low(pair, 2)]) + (Y_WIDTH+3)'(stage1[pair_low(pair, 2) + 4]);
       stage2[pair_low(pair, 2) + 4] = (Y_WIDTH+3)'(stage1[pair_low(pair, 2)]) - (Y_WIDTH+3)'(stage1[pair_low(pair, 2) + 4]);
     end
@@ -73,72 +52,161 @@ module tpd_fht
 
   // FIRST PIPELINE REGISTER
   logic valid_q;
+  logic half_b_q;
   logic [2:0] slot_q;
   logic [1:0] code_q;
-  logic signed [Y_WIDTH+2:0] stage2_q [64];
-  logic [64*Y_WIDTH-1:0] y_q;
+  logic [Y_WIDTH+1:0] stage2_high_q [32];
+  logic [3:0] stage2_parity_q;      // by block of eight positions
+  logic signed [Y_WIDTH+2:0] stage2_q [32];
+  logic [32*Y_WIDTH-1:0] y_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
+      half_b_q <= 1'b0;
       slot_q <= '0;
       code_q <= CODE_RM64;
     end else begin
-      valid_q <= in_valid & in_half_b;
+      valid_q <= in_valid;
+      half_b_q <= in_half_b;
       slot_q <= in_slot;
       code_q <= in_code;
     end
   end
 
+  // The eight values of a block share their low bit, which is registered once.
   always_ff @(posedge clk) begin
-    stage2_q <= stage2;
-    y_q <= {in_y, store_q[in_slot]};
+    for (int position = 0; position < 32; position++) begin
+      stage2_high_q[position] <= stage2[position][Y_WIDTH+2:1];
+    end
+    for (int block = 0; block < 4; block++) begin
+      stage2_parity_q[block] <= stage2[8*block][0];
+    end
+    y_q <= in_y;
   end
 
-  // STAGES ON BITS 3 TO 5
-  logic signed [Y_WIDTH+3:0] stage3 [64];
-  logic signed [Y_WIDTH+4:0] stage4 [64];
-  logic signed [Y_WIDTH+5:0] stage5 [64];
-  logic [64*F_WIDTH-1:0] f_next;
+  always_comb begin
+    for (int position = 0; position < 32; position++) begin
+      stage2_q[position] = {stage2_high_q[position], stage2_parity_q[position / 8]};
+    end
+  end
+
+  // STAGES ON BITS 3 AND 4
+  logic signed [Y_WIDTH+3:0] stage3 [32];
+  logic signed [HALF_WIDTH-1:0] stage4 [32];
+  logic signed [HALF_WIDTH-1:0] half_f [32];   // 32-point or 8-point transform of the half
 
   always_comb begin
-    for (int pair = 0; pair < 32; pair++) begin
+    for (int pair = 0; pair < 16; pair++) begin
       stage3[pair_low(pair, 3)] = (Y_WIDTH+4)'(stage2_q[pair_low(pair, 3)]) + (Y_WIDTH+4)'(stage2_q[pair_low(pair, 3) + 8]);
       stage3[pair_low(pair, 3) + 8] = (Y_WIDTH+4)'(stage2_q[pair_low(pair, 3)]) - (Y_WIDTH+4)'(stage2_q[pair_low(pair, 3) + 8]);
     end
-    for (int pair = 0; pair < 32; pair++) begin
-      stage4[pair_low(pair, 4)] = (Y_WIDTH+5)'(stage3[pair_low(pair, 4)]) + (Y_WIDTH+5)'(stage3[pair_low(pair, 4) + 16]);
-      stage4[pair_low(pair, 4) + 16] = (Y_WIDTH+5)'(stage3[pair_low(pair, 4)]) - (Y_WIDTH+5)'(stage3[pair_low(pair, 4) + 16]);
+    for (int pair = 0; pair < 16; pair++) begin
+      stage4[pair] = HALF_WIDTH'(stage3[pair]) + HALF_WIDTH'(stage3[pair + 16]);
+      stage4[pair + 16] = HALF_WIDTH'(stage3[pair]) - HALF_WIDTH'(stage3[pair + 16]);
     end
-    for (int pair = 0; pair < 32; pair++) begin
-      stage5[pair] = (Y_WIDTH+6)'(stage4[pair]) + (Y_WIDTH+6)'(stage4[pair + 32]);
-      stage5[pair + 32] = (Y_WIDTH+6)'(stage4[pair]) - (Y_WIDTH+6)'(stage4[pair + 32]);
+    for (int position = 0; position < 32; position++) begin
+      half_f[position] = (code_q == CODE_H8) ? HALF_WIDTH'(stage2_q[position]) : stage4[position];
     end
-    for (int position = 0; position < 64; position++) begin
-      case (code_q)
-        CODE_H8: f_next[F_WIDTH*position +: F_WIDTH] = F_WIDTH'(stage2_q[position]);
-        CODE_RM32: f_next[F_WIDTH*position +: F_WIDTH] = F_WIDTH'(stage4[position]);
-        default: f_next[F_WIDTH*position +: F_WIDTH] = F_WIDTH'(stage5[position]);
-      endcase
+  end
+
+  // A STORE
+  // Each slot has its own clock gate, which loads the transformed A half and its y without a
+  // hold multiplexer. Every transform value of a codeword has the parity of the sum of its y,
+  // so the low bits are kept once for each block of eight positions.
+  logic [3:0] block_parity;
+  logic [7:0] slot_write;
+  logic [7:0] slot_clk;
+  logic [HALF_WIDTH-2:0] store_f [8][32];
+  logic [3:0] store_parity [8];
+  logic [32*Y_WIDTH-1:0] store_y [8];
+
+  always_comb begin
+    for (int block = 0; block < 4; block++) begin
+      block_parity[block] = half_f[8*block][0];
+      if (code_q != CODE_H8) begin
+        block_parity[block] = half_f[0][0];
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+    logic [HALF_WIDTH-2:0] slot_f [32];
+    logic [3:0] slot_parity;
+    logic [32*Y_WIDTH-1:0] slot_y;
+
+    assign slot_write[slot] = valid_q & ~half_b_q & (slot_q == 3'(slot));
+
+    tpd_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(slot_write[slot]),
+      .test_enable(scan_en),
+      .gclk(slot_clk[slot])
+    );
+
+    always_ff @(posedge slot_clk[slot]) begin
+      for (int position = 0; position < 32; position++) begin
+        slot_f[position] <= half_f[position][HALF_WIDTH-1:1];
+      end
+      slot_parity <= block_parity;
+      slot_y <= y_q;
+    end
+
+    assign store_f[slot] = slot_f;
+    assign store_parity[slot] = slot_parity;
+    assign store_y[slot] = slot_y;
+  end
+
+  // STAGE ON BIT 5 AND OUTPUT SELECT
+  logic signed [HALF_WIDTH-1:0] a_f [32];
+  logic [64*F_WIDTH-1:0] f_next;
+
+  always_comb begin
+    for (int position = 0; position < 32; position++) begin
+      a_f[position] = {store_f[slot_q][position], store_parity[slot_q][position / 8]};
+    end
+    for (int position = 0; position < 32; position++) begin
+      if (code_q == CODE_RM64) begin
+        f_next[F_WIDTH*position +: F_WIDTH] = F_WIDTH'(a_f[position]) + F_WIDTH'(stage4[position]);
+        f_next[F_WIDTH*(position + 32) +: F_WIDTH] = F_WIDTH'(a_f[position]) - F_WIDTH'(stage4[position]);
+      end else begin
+        f_next[F_WIDTH*position +: F_WIDTH] = F_WIDTH'(a_f[position]);
+        f_next[F_WIDTH*(position + 32) +: F_WIDTH] = F_WIDTH'(half_f[position]);
+      end
     end
   end
 
   // OUTPUT REGISTER
+  // The low bit is the same for the eight values of a block, so it is registered once.
+  logic [F_WIDTH-2:0] f_high_q [64];
+  logic [7:0] f_parity_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_slot <= '0;
       out_code <= CODE_RM64;
     end else begin
-      out_valid <= valid_q;
+      out_valid <= valid_q & half_b_q;
       out_slot <= slot_q;
       out_code <= code_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_f <= f_next;
-    out_y <= y_q;
+    for (int position = 0; position < 64; position++) begin
+      f_high_q[position] <= f_next[F_WIDTH*position + 1 +: F_WIDTH-1];
+    end
+    for (int block = 0; block < 8; block++) begin
+      f_parity_q[block] <= f_next[F_WIDTH*8*block];
+    end
+    out_y <= {y_q, store_y[slot_q]};
+  end
+
+  always_comb begin
+    for (int position = 0; position < 64; position++) begin
+      out_f[F_WIDTH*position +: F_WIDTH] = {f_high_q[position], f_parity_q[position / 8]};
+    end
   end
 
 endmodule

@@ -49,12 +49,15 @@ module tpd_search
   end
 
   // FIRST PIPELINE REGISTER
+  // Magnitudes of one group share their low bit, which is kept once.
   logic valid_q;
   logic [2:0] slot_q;
   logic [1:0] code_q;
   logic [64*Y_WIDTH-1:0] y_q;
-  logic [8*4*MAG_WIDTH-1:0] group_mag_q;
+  logic [MAG_WIDTH-2:0] group_high_q [8][4];
+  logic [7:0] group_parity_q;
   logic [8*4*4-1:0] group_tag_q;
+  logic [8*4*MAG_WIDTH-1:0] group_mag_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,8 +74,19 @@ module tpd_search
   always_ff @(posedge clk) begin
     y_q <= in_y;
     for (int group = 0; group < 8; group++) begin
-      group_mag_q[4*MAG_WIDTH*group +: 4*MAG_WIDTH] <= group_mag[group];
+      for (int place = 0; place < 4; place++) begin
+        group_high_q[group][place] <= group_mag[group][MAG_WIDTH*place + 1 +: MAG_WIDTH-1];
+      end
+      group_parity_q[group] <= group_mag[group][0];
       group_tag_q[4*4*group +: 4*4] <= group_tag[group];
+    end
+  end
+
+  always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      for (int place = 0; place < 4; place++) begin
+        group_mag_q[MAG_WIDTH*(4*group+place) +: MAG_WIDTH] = {group_high_q[group][place], group_parity_q[group]};
+      end
     end
   end
 
@@ -139,6 +153,14 @@ module tpd_search
   end
 
   // OUTPUT REGISTER
+  // Index bits that are zero for every code the word serves, and the low magnitude bits beyond
+  // the first of each word, are not registered.
+  logic [5:0] index_word0_q [4];
+  logic [4:0] index_word1_q [4];
+  logic [2:0] index_short_q [2:7][4];
+  logic [MAG_WIDTH-2:0] mag_high_q [8][4];
+  logic [7:0] mag_parity_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -153,9 +175,35 @@ module tpd_search
 
   always_ff @(posedge clk) begin
     out_y <= y_q;
-    out_index <= index_next;
     out_neg <= neg_next;
-    out_mag <= mag_next;
+    for (int word = 0; word < 8; word++) begin
+      for (int place = 0; place < 4; place++) begin
+        if (word == 0) begin
+          index_word0_q[place] <= index_next[6*place +: 6];
+        end else if (word == 1) begin
+          index_word1_q[place] <= index_next[6*(4+place) +: 5];
+        end else begin
+          index_short_q[word][place] <= index_next[6*(4*word+place) +: 3];
+        end
+        mag_high_q[word][place] <= mag_next[MAG_WIDTH*(4*word+place) + 1 +: MAG_WIDTH-1];
+      end
+      mag_parity_q[word] <= mag_next[MAG_WIDTH*(4*word)];
+    end
+  end
+
+  always_comb begin
+    for (int word = 0; word < 8; word++) begin
+      for (int place = 0; place < 4; place++) begin
+        if (word == 0) begin
+          out_index[6*place +: 6] = index_word0_q[place];
+        end else if (word == 1) begin
+          out_index[6*(4+place) +: 6] = {1'b0, index_word1_q[place]};
+        end else begin
+          out_index[6*(4*word+place) +: 6] = {3'b000, index_short_q[word][place]};
+        end
+        out_mag[MAG_WIDTH*(4*word+place) +: MAG_WIDTH] = {mag_high_q[word][place], mag_parity_q[word]};
+      end
+    end
   end
 
 endmodule

@@ -21,51 +21,45 @@ module tpd_soft_out
 
   localparam int SOFT_LATENCY = 2;
 
-  // Lowest set bit of a position, for the Walsh tables.
-  function automatic int lowest_bit(input int value);
-    for (int bit_index = 0; bit_index < 6; bit_index++) begin
-      if (value[bit_index]) begin
-        return bit_index;
-      end
-    end
-    return 0;
-  endfunction
-
   // WALSH TABLES
-  // Sign bit of candidate k at local position x, neg xor parity(index and x). Each entry is
-  // the entry with the lowest bit of x cleared, xor one index bit. Codeword 0 serves 64
-  // positions, codeword 1 32, the others 8.
-  logic sign_bit [8][4][64];
+  // Sign of candidate k at position x, neg xor parity(index and x). Index bits above bit 2 meet
+  // only the block number, so each code's block term is formed first and selected together with
+  // the three low index bits.
+  logic [2:0] low_index [8][4];
+  logic block_sign [8][4];
+  logic [3:0] sign_of [64];
 
   always_comb begin
-    for (int word = 0; word < 8; word++) begin
+    for (int block = 0; block < 8; block++) begin
       for (int place = 0; place < 4; place++) begin
-        for (int x = 0; x < 64; x++) begin
-          sign_bit[word][place][x] = 1'b0;
-        end
-        sign_bit[word][place][0] = in_neg[4*word+place];
-        for (int x = 1; x < (word == 0 ? 64 : word == 1 ? 32 : 8); x++) begin
-          sign_bit[word][place][x] = sign_bit[word][place][x & (x - 1)] ^ in_index[6*(4*word+place) + lowest_bit(x)];
+        case (in_code)
+          CODE_H8: begin
+            low_index[block][place] = in_index[6*(4*block+place) +: 3];
+            block_sign[block][place] = in_neg[4*block+place];
+          end
+          CODE_RM32: begin
+            low_index[block][place] = in_index[6*(4*(block/4)+place) +: 3];
+            block_sign[block][place] = in_neg[4*(block/4)+place] ^ (^(in_index[6*(4*(block/4)+place) + 3 +: 2] & 2'(block)));
+          end
+          default: begin
+            low_index[block][place] = in_index[6*place +: 3];
+            block_sign[block][place] = in_neg[place] ^ (^(in_index[6*place + 3 +: 3] & 3'(block)));
+          end
+        endcase
+        for (int x = 0; x < 8; x++) begin
+          sign_of[8*block+x][place] = block_sign[block][place] ^ (^(low_index[block][place] & 3'(x)));
         end
       end
     end
   end
 
   // DECISION AND COMPETITOR OF EACH POSITION
-  logic [3:0] sign_of [64];
   logic [1:0] competitor [64];     // 0 where every candidate agrees with the decision
   logic disagree;
 
   always_comb begin
     disagree = 1'b0;
     for (int position = 0; position < 64; position++) begin
-      for (int place = 0; place < 4; place++) begin
-        case (in_code)
-          CODE_H8: sign_of[position][place] = sign_bit[position / 8][place][position % 8];
-          CODE_RM32: sign_of[position][place] = sign_bit[position / 32][place][position % 32];
-          default: sign_of[position][place] = sign_bit[0][place][position];
-        endcase
-      end
       if (sign_of[position][1] != sign_of[position][0]) begin
         competitor[position] = 2'd1;
       end else if (sign_of[position][2] != sign_of[position][0]) begin
@@ -82,16 +76,24 @@ module tpd_soft_out
   // HALF MARGINS
   // All transform values of a codeword have the parity of its y sum, so M0 - Mk is even and
   // is kept halved. It is clipped to 127, beyond which every extrinsic saturates alike.
-  logic [MAG_WIDTH-2:0] half_margin_full [8][4];
-  logic [6:0] half_margin [8][4];
+  logic [MAG_WIDTH-2:0] half_margin_full [8][1:3];
+  logic [6:0] half_margin [8][1:3];
+  logic [6:0] block_margin [8][1:3];   // by block of eight positions
 
   always_comb begin
     for (int word = 0; word < 8; word++) begin
-      half_margin_full[word][0] = '0;
-      half_margin[word][0] = '0;
       for (int place = 1; place < 4; place++) begin
         half_margin_full[word][place] = in_mag[MAG_WIDTH*(4*word) + 1 +: MAG_WIDTH-1] - in_mag[MAG_WIDTH*(4*word+place) + 1 +: MAG_WIDTH-1];
         half_margin[word][place] = (|half_margin_full[word][place][MAG_WIDTH-2:7]) ? 7'd127 : half_margin_full[word][place][6:0];
+      end
+    end
+    for (int block = 0; block < 8; block++) begin
+      for (int place = 1; place < 4; place++) begin
+        case (in_code)
+          CODE_H8: block_margin[block][place] = half_margin[block][place];
+          CODE_RM32: block_margin[block][place] = half_margin[block / 4][place];
+          default: block_margin[block][place] = half_margin[0][place];
+        endcase
       end
     end
   end
@@ -99,11 +101,10 @@ module tpd_soft_out
   // FIRST PIPELINE REGISTER
   logic valid_q;
   logic [2:0] slot_q;
-  logic [1:0] code_q;
   logic [2:0] beta_q;
   logic [63:0] hard_q;
   logic [1:0] competitor_q [64];
-  logic [6:0] half_margin_q [8][4];
+  logic [6:0] block_margin_q [8][1:3];
   logic [64*Y_WIDTH-1:0] y_q;
   logic disagree_q;
 
@@ -111,12 +112,10 @@ module tpd_soft_out
     if (!rst_n) begin
       valid_q <= 1'b0;
       slot_q <= '0;
-      code_q <= CODE_RM64;
       beta_q <= '0;
     end else begin
       valid_q <= in_valid;
       slot_q <= in_slot;
-      code_q <= in_code;
       beta_q <= in_beta;
     end
   end
@@ -124,7 +123,7 @@ module tpd_soft_out
   always_ff @(posedge clk) begin
     y_q <= in_y;
     disagree_q <= disagree;
-    half_margin_q <= half_margin;
+    block_margin_q <= block_margin;
     for (int position = 0; position < 64; position++) begin
       hard_q[position] <= sign_of[position][0];
       competitor_q[position] <= competitor[position];
@@ -132,21 +131,16 @@ module tpd_soft_out
   end
 
   // MARGIN OF EACH POSITION
-  logic [6:0] block_margin [8][4];   // by block of eight positions
+  // Without a competitor the margin is not used.
   logic [6:0] position_margin [64];
 
   always_comb begin
-    for (int block = 0; block < 8; block++) begin
-      for (int place = 0; place < 4; place++) begin
-        case (code_q)
-          CODE_H8: block_margin[block][place] = half_margin_q[block][place];
-          CODE_RM32: block_margin[block][place] = half_margin_q[block / 4][place];
-          default: block_margin[block][place] = half_margin_q[0][place];
-        endcase
-      end
-    end
     for (int position = 0; position < 64; position++) begin
-      position_margin[position] = block_margin[position / 8][competitor_q[position]];
+      case (competitor_q[position])
+        2'd2: position_margin[position] = block_margin_q[position / 8][2];
+        2'd3: position_margin[position] = block_margin_q[position / 8][3];
+        default: position_margin[position] = block_margin_q[position / 8][1];
+      endcase
     end
   end
 

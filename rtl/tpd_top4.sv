@@ -53,13 +53,15 @@ module tpd_top4
   end
 
   // PLACES
+  // The low bit is the same in every entry, so it is taken from the first.
   always_comb begin
     out_mag = '0;
     out_tag = '0;
     for (int place = 0; place < 4; place++) begin
+      out_mag[MAG_WIDTH*place] = in_mag[0];
       for (int e = 0; e < ENTRIES; e++) begin
         if (e % DEPTH <= place && rank[e] == RANK_BITS'(place)) begin
-          out_mag[MAG_WIDTH*place +: MAG_WIDTH] = out_mag[MAG_WIDTH*place +: MAG_WIDTH] | in_mag[MAG_WIDTH*e +: MAG_WIDTH];
+          out_mag[MAG_WIDTH*place + 1 +: MAG_WIDTH-1] = out_mag[MAG_WIDTH*place + 1 +: MAG_WIDTH-1] | in_mag[MAG_WIDTH*e + 1 +: MAG_WIDTH-1];
           out_tag[(LIST_BITS+TAG_WIDTH)*place +: LIST_BITS+TAG_WIDTH] = out_tag[(LIST_BITS+TAG_WIDTH)*place +: LIST_BITS+TAG_WIDTH] | {LIST_BITS'(e / DEPTH), in_tag[TAG_WIDTH*e +: TAG_WIDTH]};
         end
       end
