@@ -43,9 +43,29 @@ MODERATE_NOISE = {
 }
 MODERATE_NOISE_DEFAULT = 3.6
 
+# Sigma at which four iterations begin to leave errors. From here to half as much
+# noise again a frame decodes only in part, so nearly every extrinsic value reaches
+# a decoded bit or the status word. Far beyond it the decoded bits depend on the
+# extrinsic values less again.
+THRESHOLD_NOISE = {
+    (CODE_RM64, CODE_RM64): 9.0,
+    (CODE_RM64, CODE_RM32): 9.0,
+    (CODE_RM64, CODE_H8): 6.0,
+    (CODE_RM32, CODE_RM64): 9.0,
+    (CODE_RM32, CODE_RM32): 8.0,
+    (CODE_RM32, CODE_H8): 4.5,
+    (CODE_H8, CODE_RM64): 5.5,
+    (CODE_H8, CODE_RM32): 4.5,
+    (CODE_H8, CODE_H8): 3.0,
+}
+
 
 def moderate_noise(row_code, col_code):
     return MODERATE_NOISE.get((row_code, col_code), MODERATE_NOISE_DEFAULT)
+
+
+def threshold_noise(row_code, col_code, factor=1.0):
+    return factor * THRESHOLD_NOISE[(row_code, col_code)]
 
 
 def quantize(sample):
@@ -59,16 +79,25 @@ def transmit(rng, frame, sigma):
     return channel
 
 
+def two_level(rng, frame, flip_rate):
+    """Every value +3 or -3, a share of them turned over, so that many transform values tie."""
+    return [[-3 if bit ^ (rng.random() < flip_rate) else 3 for bit in row] for row in frame]
+
+
 class SentFrame:
     """A frame as sent, for the error counts of the summary."""
 
-    def __init__(self, rng, row_code, col_code, sigma):
+    def __init__(self, rng, row_code, col_code, sigma, flip_rate=None):
         k_row = model.info_bit_count(row_code)
         k_col = model.info_bit_count(col_code)
-        self.sigma = sigma
         self.info = [[rng.getrandbits(1) for _ in range(k_row)] for _ in range(k_col)]
         self.encoded = model.encode_frame(row_code, col_code, self.info)
-        self.channel = transmit(rng, self.encoded, sigma)
+        if flip_rate is None:
+            self.channel = transmit(rng, self.encoded, sigma)
+            self.noise = f"sigma {sigma:.1f}"
+        else:
+            self.channel = two_level(rng, self.encoded, flip_rate)
+            self.noise = f"flips {flip_rate:.2f}"
         self.beats = model.beats_from_channel(self.channel)
         self.bits = model.info_to_bits(self.info)
 
@@ -94,16 +123,16 @@ class Case:
         self.beat(word0, sop=True, cfg=True)
         self.beat(word1, eop=True)
 
-    def make_frame(self, sigma=None, codes=None):
+    def make_frame(self, sigma=None, codes=None, flip_rate=None):
         """A frame for the configuration now in effect, or for the given code pair."""
         row_code, col_code = codes or (self.model.config.row_code, self.model.config.col_code)
         if sigma is None:
             sigma = moderate_noise(row_code, col_code)
-        return SentFrame(self.rng, row_code, col_code, sigma)
+        return SentFrame(self.rng, row_code, col_code, sigma, flip_rate)
 
-    def frame(self, sigma=None, cfg_beats=()):
+    def frame(self, sigma=None, cfg_beats=(), flip_rate=None):
         """Sends a whole frame. cfg_beats lists beats other than beat 0 that raise in_cfg."""
-        sent = self.make_frame(sigma)
+        sent = self.make_frame(sigma, flip_rate=flip_rate)
         self.send_frame(sent, cfg_beats)
         return sent
 
@@ -163,7 +192,7 @@ class Case:
                                  for value, bit in zip(channel_row, row))
             decoded_errors = sum(a != b for a, b in zip(record.result.bits, sent.bits))
             lines.append(f"  seq {record.seq:2d} engine {record.engine} {record.config.describe()} "
-                         f"sigma {sent.sigma:.1f}: channel errors {channel_errors:4d}, "
+                         f"{sent.noise}: channel errors {channel_errors:4d}, "
                          f"decoded errors {decoded_errors:3d}, iterations {record.result.iterations}"
                          f"{' (early stop)' if record.result.early_stopped else ''}, "
                          f"disagreements {record.result.disagreements}")
@@ -172,6 +201,11 @@ class Case:
 
 def random_scales(rng):
     return tuple(rng.randint(1, 7) for _ in range(8))
+
+
+def strong_scales(rng):
+    # Extrinsic values outweigh the channel, and the -8/+7 limits are reached.
+    return tuple(rng.randint(4, 7) for _ in range(8))
 
 
 # CASES
@@ -184,39 +218,81 @@ def case_workload(case):
 
 
 def case_codes(case):
+    # Each pair three times, on both engines, with 1 to 4 iterations and every beta, from the
+    # threshold to half as much noise again.
+    rng = case.rng
     pairs = [(row, col) for row in model.CODES for col in model.CODES]
-    case.rng.shuffle(pairs)
-    for n, (row_code, col_code) in enumerate(pairs):
-        cfg = FrameConfig(row_code, col_code, iterations=n % 4 + 1, early_stop=False,
-                          beta=case.rng.randint(0, 7), scales=random_scales(case.rng))
-        case.config(cfg, reserved=case.rng.getrandbits(24))
-        case.frame()
+    rng.shuffle(pairs)
+    n = 0
+    for factor in (1.0, 1.25, 1.5):
+        for row_code, col_code in pairs:
+            cfg = FrameConfig(row_code, col_code, iterations=n % 4 + 1, early_stop=False, beta=n % 8,
+                              scales=strong_scales(rng))
+            case.config(cfg, reserved=rng.getrandbits(24))
+            case.frame(sigma=threshold_noise(row_code, col_code, factor))
+            n += 1
+
+    # equal magnitudes
+    tie_frames = ((CODE_RM32, CODE_RM32, 0.3), (CODE_H8, CODE_RM64, 0.2), (CODE_RM64, CODE_H8, 0.25))
+    for row_code, col_code, flip_rate in tie_frames:
+        cfg = FrameConfig(row_code, col_code, iterations=3, early_stop=False, beta=rng.randint(0, 7),
+                          scales=random_scales(rng))
+        case.config(cfg)
+        case.frame(flip_rate=flip_rate)
 
 
-def early_stop_frame(case, cfg, iterations, early_stopped, sigmas):
-    """Searches frames until one decodes in the wanted number of iterations."""
+def iteration_disagreements(result):
+    counts = result.disagreements
+    return [counts[2 * i] + counts[2 * i + 1] for i in range(result.iterations)]
+
+
+def early_stop_frame(case, cfg, iterations, early_stopped, sigmas, most=None):
+    """Searches frames until one decodes in the wanted number of iterations. With most given, the
+    iteration before the stop, or the quietest one that could have stopped, must have 1 to most
+    disagreements, so that single positions decide the iteration count."""
     for attempt in range(200):
         sigma = sigmas[attempt % len(sigmas)]
         sent = case.make_frame(sigma, (cfg.row_code, cfg.col_code))
         result = model.decode_frame(cfg, sent.channel)
-        if result.iterations == iterations and result.early_stopped == early_stopped:
-            return sent
+        if result.iterations != iterations or result.early_stopped != early_stopped:
+            continue
+        if most is not None:
+            counts = iteration_disagreements(result)
+            deciding = counts[-2] if early_stopped else min(counts[:-1])
+            if not 0 < deciding <= most:
+                continue
+        return sent
     raise RuntimeError(f"no frame found for {iterations} iterations")
 
 
 def case_early_stop(case):
     cfg = FrameConfig(CODE_H8, CODE_H8, iterations=4, early_stop=True, beta=3, scales=(2, 3, 3, 4, 4, 4, 4, 4))
     case.config(cfg)
-    case.send_frame(early_stop_frame(case, cfg, 3, True, [1.4, 1.6, 1.8]))
+    case.send_frame(early_stop_frame(case, cfg, 3, True, [1.8, 2.0], most=6))
     case.frame(sigma=0.0)
     case.send_frame(early_stop_frame(case, cfg, 2, True, [1.2, 1.4]))
-    case.send_frame(early_stop_frame(case, cfg, 4, False, [2.2]))
+    case.send_frame(early_stop_frame(case, cfg, 4, False, [2.0, 2.2], most=6))
     case.frame(sigma=0.0)
 
     cfg = FrameConfig(CODE_RM64, CODE_RM32, iterations=3, early_stop=True, beta=4, scales=(2,) * 8)
     case.config(cfg)
-    case.send_frame(early_stop_frame(case, cfg, 2, True, [1.0, 1.2]))
-    case.send_frame(early_stop_frame(case, cfg, 3, False, [2.0, 2.4]))
+    case.send_frame(early_stop_frame(case, cfg, 2, True, [0.75, 0.8], most=4))
+    case.send_frame(early_stop_frame(case, cfg, 3, False, [1.6], most=3))
+
+    cfg = FrameConfig(CODE_RM32, CODE_H8, iterations=4, early_stop=True, beta=6, scales=(3, 4, 4, 5, 5, 6, 6, 6))
+    case.config(cfg)
+    case.send_frame(early_stop_frame(case, cfg, 3, True, [2.5, 3.0], most=3))
+    case.send_frame(early_stop_frame(case, cfg, 4, False, [3.0], most=3))
+
+    cfg = FrameConfig(CODE_RM32, CODE_RM32, iterations=4, early_stop=True, beta=2, scales=(2, 2, 3, 3, 4, 4, 5, 5))
+    case.config(cfg)
+    case.send_frame(early_stop_frame(case, cfg, 3, True, [3.5], most=3))
+    case.send_frame(early_stop_frame(case, cfg, 4, False, [3.5, 4.0], most=3))
+
+    cfg = FrameConfig(CODE_H8, CODE_RM32, iterations=4, early_stop=True, beta=5, scales=(7,) * 8)
+    case.config(cfg)
+    case.send_frame(early_stop_frame(case, cfg, 3, True, [3.0], most=3))
+    case.send_frame(early_stop_frame(case, cfg, 4, False, [3.3]))
 
 
 def case_config_queue(case):
@@ -234,13 +310,13 @@ def case_config_queue(case):
 def case_backpressure(case):
     case.config(FrameConfig(CODE_H8, CODE_H8, iterations=4, early_stop=False, beta=4, scales=(2,) * 8))
     case.frame()
-    case.frame()
+    case.frame(sigma=threshold_noise(CODE_H8, CODE_H8))
     case.config(FrameConfig(CODE_RM64, CODE_RM64, iterations=1, early_stop=False, beta=2, scales=(3,) * 8))
     case.frame()
-    case.frame()
+    case.frame(sigma=threshold_noise(CODE_RM64, CODE_RM64, 1.2))
     case.config(FrameConfig(CODE_RM32, CODE_RM32, iterations=4, early_stop=True, beta=7, scales=(4,) * 8))
     case.frame(sigma=1.2)
-    case.frame()
+    case.frame(sigma=threshold_noise(CODE_RM32, CODE_RM32, 1.1))
 
 
 def stray_beats(case, count):
@@ -374,19 +450,22 @@ def random_disturbance(case):
 
 def case_random(case):
     rng = case.rng
-    for index in range(8):
-        if index == 4:
+    for index in range(12):
+        if index == 6:
             case.reset(rng.randint(0, 1500))
         if index == 0 or rng.random() < 0.5:
             cfg = FrameConfig(rng.randint(0, 2), rng.randint(0, 2), iterations=rng.randint(1, 4),
-                              early_stop=rng.random() < 0.5, beta=rng.randint(0, 7), scales=random_scales(rng))
+                              early_stop=rng.random() < 0.5, beta=rng.randint(0, 7),
+                              scales=tuple(rng.randint(0, 7) for _ in range(8)))
             case.config(cfg, reserved=rng.getrandbits(24))
         if rng.random() < 0.4:
             random_disturbance(case)
         if rng.random() < 0.3:
             case.idle(rng.randint(1, 2000))
         cfg_beats = set(rng.sample(range(1, 512), 20)) if rng.random() < 0.3 else ()
-        case.frame(sigma=rng.choice([0.0, 1.2, None]), cfg_beats=cfg_beats)
+        codes = (case.model.config.row_code, case.model.config.col_code)
+        sigma = rng.choice([0.0, 1.2, None, threshold_noise(*codes, rng.uniform(0.9, 1.5))])
+        case.frame(sigma=sigma, cfg_beats=cfg_beats)
 
 
 CASES = [

@@ -155,20 +155,20 @@ def candidates(spectrum):
     return [(j, abs(spectrum[j]), 1 if spectrum[j] >= 0 else -1) for j in order[:4]]
 
 
-def bipolar(index, sign, x):
-    return -sign if parity(index & x) else sign
+# WALSH[j][x] = (-1)^parity(j and x), so c_k(x) = s_k * WALSH[j_k][x]
+WALSH = [[1 - 2 * parity(j & x) for x in range(FRAME_SIZE)] for j in range(FRAME_SIZE)]
 
 
 def decode_codeword(y, beta):
     """New extrinsics and hard bits of one codeword from its pass input y."""
     best = candidates(transform(y))
     magnitude0 = best[0][1]
+    words = [[sign * w for w in WALSH[index][:len(y)]] for index, _, sign in best]
     extrinsic = []
     hard = []
     for x, value in enumerate(y):
-        bits = [bipolar(index, sign, x) for index, _, sign in best]
-        decision = bits[0]
-        competitor = next((k for k in range(1, 4) if bits[k] != decision), None)
+        decision = words[0][x]
+        competitor = next((k for k in range(1, 4) if words[k][x] != decision), None)
         if competitor is None:
             extrinsic.append(decision * beta)
         else:

@@ -100,7 +100,13 @@ module tpd_tb;
   int words_received = 0;
   int frame_sop_cycle[$];
 
-  // sampled outputs, stable until the next rising edge
+  // inputs for the next cycle, applied just after its rising edge
+  logic next_rst_n = 1'b1;
+  logic next_test_mode = 1'b0;
+  logic next_in_valid = 1'b0;
+  logic [26:0] next_in_beat = '0;    // {in_cfg, in_sop, in_eop, in_data}
+
+  // outputs sampled a quarter period before the rising edge
   logic seen_in_ready;
   logic seen_out_valid;
   logic [34:0] seen_word;
@@ -215,17 +221,42 @@ module tpd_tb;
   endfunction
 
   // CYCLE
-  // Outputs are sampled an eighth of a period after the falling edge, and inputs are driven
-  // right after, so neither races the rising edge where transfers happen.
+  // Inputs change an eighth of a period after the rising edge. The stream outputs are sampled a
+  // quarter and three quarters of a period after it and must be equal at both points, which
+  // they would not be in a block that works on the falling edge. scan_out is not checked,
+  // because the chains and any lock-up latches on them are added in the layout.
+  function automatic logic [36:0] output_pins();
+    return {in_ready, out_valid, out_status, out_sop, out_eop, out_data};
+  endfunction
+
   task automatic next_cycle();
-    @(negedge clk);
+    logic [36:0] early;
+    logic [36:0] late;
+    bit direct_reset;
+
+    @(posedge clk);
     #(period_ns / 8.0);
     cycle++;
+    if (rst_n && !next_rst_n) reset_fall_cycle = cycle;
+    if (!rst_n && next_rst_n) reset_rise_cycle = cycle;
+    rst_n = next_rst_n;
+    test_mode = next_test_mode;
+    in_valid = next_in_valid;
+    {in_cfg, in_sop, in_eop, in_data} = next_in_beat;
+    if (!reset_acted || hold_out) out_ready = 1'b0;
+    else out_ready = $urandom_range(99) >= out_stall_pct;
 
+    #(period_ns / 8.0);
+    early = output_pins();
+    #(period_ns / 2.0);
+    late = output_pins();
     seen_in_ready = in_ready;
     seen_out_valid = out_valid;
     seen_word = {out_status, out_sop, out_eop, out_data};
 
+    if (reset_acted && early !== late)
+      fail($sformatf("outputs changed between clock edges: in_ready %b out_valid %b %s, then in_ready %b out_valid %b %s",
+                     early[36], early[35], word_text(early[34:0]), late[36], late[35], word_text(late[34:0])));
     if (reset_acted) begin
       if ($isunknown(in_ready) || $isunknown(out_valid)) fail("in_ready or out_valid is unknown");
       if (out_valid && $isunknown(seen_word)) fail("out_data or its flags unknown while out_valid is high");
@@ -250,6 +281,25 @@ module tpd_tb;
       if (seen_word !== held_word) fail($sformatf("held word changed from %s to %s", word_text(held_word), word_text(seen_word)));
     end
 
+    // transfers at the coming edge
+    // With test_mode high the reset pin clears the registers at once, so nothing moves.
+    direct_reset = test_mode && !rst_n;
+    in_taken = reset_acted && in_valid && seen_in_ready && !direct_reset;
+    out_taken = reset_acted && seen_out_valid && out_ready && !direct_reset;
+
+    if (out_taken) begin
+      check_word();
+      last_progress = cycle;
+    end
+    if (in_taken) begin
+      last_progress = cycle;
+      if (in_sop && !in_cfg) frame_sop_cycle.push_back(cycle);
+    end
+
+    held = reset_acted && seen_out_valid && !out_taken;
+    held_word = seen_word;
+    held_in_reset = !rst_n;
+
     if (cycle - last_progress > WATCHDOG_CYCLES) fail($sformatf("watchdog: no progress for %0d cycles, %0d words received, next expected word %0d", WATCHDOG_CYCLES, words_received, next_expected));
   endtask
 
@@ -266,44 +316,18 @@ module tpd_tb;
     words_received++;
   endfunction
 
-  // Completes the cycle: sets out_ready and accounts for the transfers of the next rising edge.
-  // With test_mode high the reset pin clears the registers at once, so nothing moves.
-  task automatic commit();
-    bit direct_reset;
-    if (!reset_acted || hold_out) out_ready = 1'b0;
-    else out_ready = $urandom_range(99) >= out_stall_pct;
-    direct_reset = test_mode && !rst_n;
-
-    in_taken = reset_acted && in_valid && seen_in_ready && !direct_reset;
-    out_taken = reset_acted && seen_out_valid && out_ready && !direct_reset;
-
-    if (out_taken) begin
-      check_word();
-      last_progress = cycle;
-    end
-    if (in_taken) begin
-      last_progress = cycle;
-      if (in_sop && !in_cfg) frame_sop_cycle.push_back(cycle);
-    end
-
-    held = reset_acted && seen_out_valid && !out_taken;
-    held_word = seen_word;
-    held_in_reset = !rst_n;
-  endtask
-
   // STIMULUS
   task automatic drive_idle();
-    in_valid = 1'b0;
-    if (in_gap_pct > 0) {in_cfg, in_sop, in_eop, in_data} = 27'($urandom);
-    else {in_cfg, in_sop, in_eop, in_data} = '0;
+    next_in_valid = 1'b0;
+    if (in_gap_pct > 0) next_in_beat = 27'($urandom);
+    else next_in_beat = '0;
   endtask
 
   task automatic idle_cycles(int count);
     repeat (count) begin
       drive_idle();
-      commit();
-      last_progress = cycle;
       next_cycle();
+      last_progress = cycle;
     end
   endtask
 
@@ -312,32 +336,25 @@ module tpd_tb;
       if ($urandom_range(99) < in_gap_pct) begin
         drive_idle();
       end else begin
-        in_valid = 1'b1;
-        in_data = word[23:0];
-        in_eop = word[24];
-        in_sop = word[25];
-        in_cfg = word[26];
+        next_in_valid = 1'b1;
+        next_in_beat = {word[26], word[25], word[24], word[23:0]};
       end
-      commit();
       next_cycle();
     end while (!in_taken);
   endtask
 
-  // Holds rst_n low for RESET_CYCLES and releases it at the current drive point, where the next
-  // command drives its first cycle.
+  // Holds rst_n low for RESET_CYCLES. The release goes out with the inputs of the next command's
+  // first cycle.
   task automatic apply_reset(bit from_command);
-    rst_n = 1'b0;
-    reset_fall_cycle = cycle;
+    next_rst_n = 1'b0;
     repeat (RESET_CYCLES) begin
       drive_idle();
-      commit();
-      last_progress = cycle;
       next_cycle();
+      last_progress = cycle;
     end
-    rst_n = 1'b1;
-    reset_rise_cycle = cycle;
+    next_rst_n = 1'b1;
     awaiting_ready = 1;
-    ready_limit = test_mode ? 2 : 5;
+    ready_limit = next_test_mode ? 2 : 5;
     if (from_command) begin
       next_expected = boundary[reset_count] + 1;
       reset_count++;
@@ -349,7 +366,6 @@ module tpd_tb;
     hold_out = 1;
     while (seen < (high_cycles > 0 ? high_cycles : 1)) begin
       drive_idle();
-      commit();
       next_cycle();
       if (seen_out_valid) begin
         seen++;
@@ -365,7 +381,6 @@ module tpd_tb;
   task automatic drain(int target);
     while (next_expected < target) begin
       drive_idle();
-      commit();
       next_cycle();
     end
   endtask
@@ -376,9 +391,8 @@ module tpd_tb;
     drain(out_end);
     repeat (END_IDLE_CYCLES) begin
       drive_idle();
-      commit();
-      last_progress = cycle;
       next_cycle();
+      last_progress = cycle;
       if (seen_out_valid) fail($sformatf("unexpected word %s after every expected word", word_text(seen_word)));
     end
     if (case_name == "workload") begin
@@ -413,7 +427,7 @@ module tpd_tb;
 
     // A test-mode run keeps test_mode high up to its first reset command, whose reset then
     // goes through the synchronizer.
-    test_mode = test_mode_arg != 0;
+    next_test_mode = test_mode_arg != 0;
     next_cycle();
     next_cycle();
     apply_reset(0);
@@ -424,12 +438,12 @@ module tpd_tb;
         CMD_BEAT: send_beat(word);
         CMD_IDLE: idle_cycles(int'(word[23:0]));
         CMD_RESET: begin
-          test_mode = 1'b0;
+          next_test_mode = 1'b0;
           idle_cycles(int'(word[15:0]));
           apply_reset(1);
         end
         CMD_RESET_HELD: begin
-          test_mode = 1'b0;
+          next_test_mode = 1'b0;
           reset_while_held(int'(word[15:0]));
         end
         CMD_DRAIN: drain(drain_target[ip]);
