@@ -155,7 +155,7 @@ module tpd_engine
   );
 
   // EXTRINSIC SRAMS
-  logic ext_wr_en;
+  logic [3:0] ext_wr_en;
   logic [4*8-1:0] ext_wr_addr;
   logic [4*32-1:0] ext_wr_data;
   logic [4*32-1:0] ext_rd_data;
@@ -163,7 +163,7 @@ module tpd_engine
   tpd_sram_2p u_ext_sram0 (
     .clk(clk),
     .test_mode(test_mode),
-    .wr_en(ext_wr_en),
+    .wr_en(ext_wr_en[0]),
     .wr_addr(ext_wr_addr[7:0]),
     .wr_data(ext_wr_data[31:0]),
     .wr_byte_en(4'hf),
@@ -175,7 +175,7 @@ module tpd_engine
   tpd_sram_2p u_ext_sram1 (
     .clk(clk),
     .test_mode(test_mode),
-    .wr_en(ext_wr_en),
+    .wr_en(ext_wr_en[1]),
     .wr_addr(ext_wr_addr[15:8]),
     .wr_data(ext_wr_data[63:32]),
     .wr_byte_en(4'hf),
@@ -187,7 +187,7 @@ module tpd_engine
   tpd_sram_2p u_ext_sram2 (
     .clk(clk),
     .test_mode(test_mode),
-    .wr_en(ext_wr_en),
+    .wr_en(ext_wr_en[2]),
     .wr_addr(ext_wr_addr[23:16]),
     .wr_data(ext_wr_data[95:64]),
     .wr_byte_en(4'hf),
@@ -199,7 +199,7 @@ module tpd_engine
   tpd_sram_2p u_ext_sram3 (
     .clk(clk),
     .test_mode(test_mode),
-    .wr_en(ext_wr_en),
+    .wr_en(ext_wr_en[3]),
     .wr_addr(ext_wr_addr[31:24]),
     .wr_data(ext_wr_data[127:96]),
     .wr_byte_en(4'hf),
@@ -354,8 +354,12 @@ module tpd_engine
     assign result[k] = word_q;
   end
 
+  // The packer sits at the far edge of the block, so its address is registered here first.
+  logic [4:0] res_rd_addr_q;
+
   always_ff @(posedge eng_clk) begin
-    res_rd_data <= result[res_rd_addr];
+    res_rd_addr_q <= res_rd_addr;
+    res_rd_data <= result[res_rd_addr_q];
   end
 
 endmodule

@@ -74,6 +74,20 @@ module tpd_fht
     end
   end
 
+  // Decoded copies of the slot and code for each block of four positions, since each of them
+  // selects some hundred bits in the next stage.
+  logic [7:0] slot_pick_q [8];         // one-hot slot
+  logic h8_q [8];
+  logic rm64_q [8];
+
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < 8; copy++) begin
+      slot_pick_q[copy] <= 8'b1 << in_slot;
+      h8_q[copy] <= in_code == CODE_H8;
+      rm64_q[copy] <= in_code == CODE_RM64;
+    end
+  end
+
   // The eight values of a block share their low bit, which is registered once.
   always_ff @(posedge clk) begin
     for (int position = 0; position < 32; position++) begin
@@ -106,7 +120,7 @@ module tpd_fht
       stage4[pair + 16] = HALF_WIDTH'(stage3[pair]) - HALF_WIDTH'(stage3[pair + 16]);
     end
     for (int position = 0; position < 32; position++) begin
-      half_f[position] = (code_q == CODE_H8) ? HALF_WIDTH'(stage2_q[position]) : stage4[position];
+      half_f[position] = h8_q[position / 4] ? HALF_WIDTH'(stage2_q[position]) : stage4[position];
     end
   end
 
@@ -159,14 +173,24 @@ module tpd_fht
 
   // STAGE ON BIT 5 AND OUTPUT SELECT
   logic signed [HALF_WIDTH-1:0] a_f [32];
+  logic [32*Y_WIDTH-1:0] a_y;
   logic [64*F_WIDTH-1:0] f_next;
 
   always_comb begin
+    a_y = '0;
     for (int position = 0; position < 32; position++) begin
-      a_f[position] = {store_f[slot_q][position], store_parity[slot_q][position / 8]};
+      for (int slot = 0; slot < 8; slot++) begin
+        a_y[Y_WIDTH*position +: Y_WIDTH] = a_y[Y_WIDTH*position +: Y_WIDTH] | ({Y_WIDTH{slot_pick_q[position / 4][slot]}} & store_y[slot][Y_WIDTH*position +: Y_WIDTH]);
+      end
     end
     for (int position = 0; position < 32; position++) begin
-      if (code_q == CODE_RM64) begin
+      a_f[position] = '0;
+      for (int slot = 0; slot < 8; slot++) begin
+        a_f[position] = a_f[position] | ({HALF_WIDTH{slot_pick_q[position / 4][slot]}} & {store_f[slot][position], store_parity[slot][position / 8]});
+      end
+    end
+    for (int position = 0; position < 32; position++) begin
+      if (rm64_q[position / 4]) begin
         f_next[F_WIDTH*position +: F_WIDTH] = F_WIDTH'(a_f[position]) + F_WIDTH'(stage4[position]);
         f_next[F_WIDTH*(position + 32) +: F_WIDTH] = F_WIDTH'(a_f[position]) - F_WIDTH'(stage4[position]);
       end else begin
@@ -200,7 +224,7 @@ module tpd_fht
     for (int block = 0; block < 8; block++) begin
       f_parity_q[block] <= f_next[F_WIDTH*8*block];
     end
-    out_y <= {y_q, store_y[slot_q]};
+    out_y <= {y_q, a_y};
   end
 
   always_comb begin

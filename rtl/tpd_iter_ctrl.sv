@@ -93,19 +93,48 @@ module tpd_iter_ctrl
   logic reading;
   logic [6:0] read_count;
   logic [2:0] half;                    // half-iteration h
-  logic [3:0] band;
-  logic [2:0] group;
+  logic [2:0] next_half;
   logic next_pass;
 
-  assign band = pass_column ? read_count[3:0] : read_count[6:3];
-  assign group = pass_column ? read_count[6:4] : read_count[2:0];
-  assign ch_rd_en = reading;
-  assign ch_rd_addr = {active_buffer, band, group};
-  assign ext_rd_en = reading & !pass_first;
-  assign ext_rd_addr = {1'b0, band, group};
-  assign read_tile = pass_column ? band : {1'b0, group};
-  assign read_rotation = band[1:0];
-  assign group_first_read = reading & (pass_column ? read_count[3:0] == 4'd0 : read_count[2:0] == 3'd0);
+  // READ ISSUE
+  // The SRAM read pins are driven from registers loaded with the counter's next state, so that
+  // no logic lies between them and the long wires to the macros.
+  logic load_pass;
+  logic next_reading;
+  logic [6:0] next_count;
+  logic next_column;
+  logic next_first;
+  logic next_buffer;
+  logic [3:0] next_band;
+  logic [2:0] next_group;
+
+  assign load_pass = start || next_pass;
+  assign next_reading = load_pass || (reading && read_count != 7'd127);
+  assign next_count = load_pass ? 7'd0 : (reading ? read_count + 7'd1 : read_count);
+  assign next_column = load_pass ? next_half[0] : pass_column;
+  assign next_first = load_pass ? next_half == 3'd0 : pass_first;
+  assign next_buffer = start ? start_buffer : active_buffer;
+  assign next_band = next_column ? next_count[3:0] : next_count[6:3];
+  assign next_group = next_column ? next_count[6:4] : next_count[2:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ch_rd_en <= 1'b0;
+      ext_rd_en <= 1'b0;
+      group_first_read <= 1'b0;
+    end else begin
+      ch_rd_en <= next_reading;
+      ext_rd_en <= next_reading && !next_first;
+      group_first_read <= next_reading && (next_column ? next_count[3:0] == 4'd0 : next_count[2:0] == 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ch_rd_addr <= {next_buffer, next_band, next_group};
+    ext_rd_addr <= {1'b0, next_band, next_group};
+    read_tile <= next_column ? next_band : {1'b0, next_group};
+    read_rotation <= next_band[1:0];
+  end
 
   // PASS END AND EARLY STOP
   logic pass_disagree;
@@ -140,13 +169,8 @@ module tpd_iter_ctrl
         half <= half + 3'd1;
       end
 
-      if (start || next_pass) begin
-        reading <= 1'b1;
-        read_count <= '0;
-      end else if (reading) begin
-        reading <= read_count != 7'd127;
-        read_count <= read_count + 7'd1;
-      end
+      reading <= next_reading;
+      read_count <= next_count;
     end
   end
 
@@ -168,7 +192,6 @@ module tpd_iter_ctrl
   logic [23:0] next_scales;
   logic [1:0] next_row_code;
   logic [1:0] next_col_code;
-  logic [2:0] next_half;
 
   assign next_scales = start ? buffer_cfg[start_buffer].scales : cfg.scales;
   assign next_row_code = start ? buffer_cfg[start_buffer].row_code : cfg.row_code;

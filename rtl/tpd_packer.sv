@@ -61,15 +61,19 @@ module tpd_packer
   logic                   a_status_q;
   logic                   a_sop_q;
   logic                   a_eop_q;
-  logic                   b_valid_q;        // read word at the engine's output
+  logic                   b_valid_q;        // address registered in the engine
   logic                   b_status_q;
   logic                   b_sop_q;
   logic                   b_eop_q;
-  logic                   c_valid_q;        // word captured
+  logic                   c_valid_q;        // read word at the engine's output
   logic                   c_status_q;
   logic                   c_sop_q;
   logic                   c_eop_q;
-  logic [31:0]            c_data_q;
+  logic                   d_valid_q;        // word captured
+  logic                   d_status_q;
+  logic                   d_sop_q;
+  logic                   d_eop_q;
+  logic [31:0]            d_data_q;
 
   logic                   push;
   logic                   main_load;
@@ -102,7 +106,7 @@ module tpd_packer
   endfunction
 
   // DATA CLOCK GATE
-  assign gate_enable = start | (state_q != PACK_IDLE) | c_valid_q | skid_valid_q | out_valid_q;
+  assign gate_enable = start | (state_q != PACK_IDLE) | d_valid_q | skid_valid_q | out_valid_q;
 
   tpd_clock_gate u_clock_gate (
     .clk(clk),
@@ -146,7 +150,7 @@ module tpd_packer
   // Frames are taken from engine 0, 1, 0, ... as the dispatcher loads them.
   // A frame ends when its status word reaches the capture register.
   assign start = (state_q == PACK_IDLE) & engine_ready;
-  assign finish = (state_q == PACK_FLUSH) & b_valid_q & b_status_q;
+  assign finish = (state_q == PACK_FLUSH) & c_valid_q & c_status_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -221,6 +225,10 @@ module tpd_packer
       b_status_q <= 1'b0;
       b_sop_q <= 1'b0;
       b_eop_q <= 1'b0;
+      c_valid_q <= 1'b0;
+      c_status_q <= 1'b0;
+      c_sop_q <= 1'b0;
+      c_eop_q <= 1'b0;
     end else begin
       a_valid_q <= issue;
       a_status_q <= issue_status;
@@ -230,34 +238,38 @@ module tpd_packer
       b_status_q <= a_status_q;
       b_sop_q <= a_sop_q;
       b_eop_q <= a_eop_q;
-    end
-  end
-
-  assign status_word = {7'd0, engine_q, info_q.early_stopped, info_q.iterations, info_q.col_code, info_q.row_code, info_q.seq};
-
-  always_ff @(posedge data_clk) begin
-    if (b_valid_q) begin
-      c_data_q <= b_status_q ? status_word : engine_word;
+      c_valid_q <= b_valid_q;
       c_status_q <= b_status_q;
       c_sop_q <= b_sop_q;
       c_eop_q <= b_eop_q;
     end
   end
 
+  assign status_word = {7'd0, engine_q, info_q.early_stopped, info_q.iterations, info_q.col_code, info_q.row_code, info_q.seq};
+
+  always_ff @(posedge data_clk) begin
+    if (c_valid_q) begin
+      d_data_q <= c_status_q ? status_word : engine_word;
+      d_status_q <= c_status_q;
+      d_sop_q <= c_sop_q;
+      d_eop_q <= c_eop_q;
+    end
+  end
+
   // OUTPUT SKID BUFFER
   // out_ready only selects what the output and skid registers load.
-  assign push = c_valid_q & ~skid_valid_q;
+  assign push = d_valid_q & ~skid_valid_q;
   assign main_load = ~out_valid_q | out_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c_valid_q <= 1'b0;
+      d_valid_q <= 1'b0;
       out_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
-      c_valid_q <= b_valid_q | (c_valid_q & ~push);
+      d_valid_q <= c_valid_q | (d_valid_q & ~push);
       if (main_load) begin
-        out_valid_q <= skid_valid_q | c_valid_q;
+        out_valid_q <= skid_valid_q | d_valid_q;
         skid_valid_q <= 1'b0;
       end else begin
         skid_valid_q <= skid_valid_q | push;
@@ -277,21 +289,21 @@ module tpd_packer
         out_sop_q <= skid_sop_q;
         out_eop_q <= skid_eop_q;
         out_status_q <= skid_status_q;
-      end else if (c_valid_q) begin
-        out_data_q <= c_data_q;
-        out_sop_q <= c_sop_q;
-        out_eop_q <= c_eop_q;
-        out_status_q <= c_status_q;
+      end else if (d_valid_q) begin
+        out_data_q <= d_data_q;
+        out_sop_q <= d_sop_q;
+        out_eop_q <= d_eop_q;
+        out_status_q <= d_status_q;
       end
     end
   end
 
   always_ff @(posedge data_clk) begin
     if (push && !main_load) begin
-      skid_data_q <= c_data_q;
-      skid_sop_q <= c_sop_q;
-      skid_eop_q <= c_eop_q;
-      skid_status_q <= c_status_q;
+      skid_data_q <= d_data_q;
+      skid_sop_q <= d_sop_q;
+      skid_eop_q <= d_eop_q;
+      skid_status_q <= d_status_q;
     end
   end
 

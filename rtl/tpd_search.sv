@@ -107,17 +107,19 @@ module tpd_search
     );
   end
 
-  // MERGE OF BOTH HALVES
+  // MERGE OF ALL EIGHT GROUPS
+  // RM64 takes its candidates from the eight group lists at once rather than from the two half
+  // lists, so that this cycle holds a single merge.
   logic [4*MAG_WIDTH-1:0] full_mag;
   logic [4*7-1:0] full_tag;          // {index, negative}
 
   tpd_top4 #(
-    .LISTS(2),
+    .LISTS(8),
     .DEPTH(4),
-    .TAG_WIDTH(6)
+    .TAG_WIDTH(4)
   ) u_full_top4 (
-    .in_mag({half_mag[1], half_mag[0]}),
-    .in_tag({half_tag[1], half_tag[0]}),
+    .in_mag(group_mag_q),
+    .in_tag(group_tag_q),
     .out_mag(full_mag),
     .out_tag(full_tag)
   );

@@ -19,7 +19,7 @@ module tpd_soft_out
   output logic out_disagree
 );
 
-  localparam int SOFT_LATENCY = 2;
+  localparam int SOFT_LATENCY = 1;
 
   // WALSH TABLES
   // Sign of candidate k at position x, neg xor parity(index and x). Index bits above bit 2 meet
@@ -55,11 +55,13 @@ module tpd_soft_out
 
   // DECISION AND COMPETITOR OF EACH POSITION
   logic [1:0] competitor [64];     // 0 where every candidate agrees with the decision
+  logic [63:0] hard;
   logic disagree;
 
   always_comb begin
     disagree = 1'b0;
     for (int position = 0; position < 64; position++) begin
+      hard[position] = sign_of[position][0];
       if (sign_of[position][1] != sign_of[position][0]) begin
         competitor[position] = 2'd1;
       end else if (sign_of[position][2] != sign_of[position][0]) begin
@@ -69,22 +71,23 @@ module tpd_soft_out
       end else begin
         competitor[position] = 2'd0;
       end
-      disagree = disagree | (sign_of[position][0] ^ in_y[Y_WIDTH*position + Y_WIDTH - 1]);
+      disagree = disagree | (hard[position] ^ in_y[Y_WIDTH*position + Y_WIDTH - 1]);
     end
   end
 
   // HALF MARGINS
   // All transform values of a codeword have the parity of its y sum, so M0 - Mk is even and
-  // is kept halved. It is clipped to 127, beyond which every extrinsic saturates alike.
+  // is kept halved. From 128 on every extrinsic saturates alike, so the low seven bits go on
+  // with a flag for the rest.
   logic [MAG_WIDTH-2:0] half_margin_full [8][1:3];
-  logic [6:0] half_margin [8][1:3];
-  logic [6:0] block_margin [8][1:3];   // by block of eight positions
+  logic [7:0] half_margin [8][1:3];    // {128 or more, low bits}
+  logic [7:0] block_margin [8][1:3];   // by block of eight positions
 
   always_comb begin
     for (int word = 0; word < 8; word++) begin
       for (int place = 1; place < 4; place++) begin
         half_margin_full[word][place] = in_mag[MAG_WIDTH*(4*word) + 1 +: MAG_WIDTH-1] - in_mag[MAG_WIDTH*(4*word+place) + 1 +: MAG_WIDTH-1];
-        half_margin[word][place] = (|half_margin_full[word][place][MAG_WIDTH-2:7]) ? 7'd127 : half_margin_full[word][place][6:0];
+        half_margin[word][place] = {|half_margin_full[word][place][MAG_WIDTH-2:7], half_margin_full[word][place][6:0]};
       end
     end
     for (int block = 0; block < 8; block++) begin
@@ -98,107 +101,86 @@ module tpd_soft_out
     end
   end
 
-  // FIRST PIPELINE REGISTER
-  logic valid_q;
-  logic [2:0] slot_q;
+  // MARGIN AND Y TERM OF EACH POSITION
+  // Without a competitor the margin is not used. In halved units, d = +1 gives floor((m - y) / 4).
+  // For d = -1 the value floor(-(m + y) / 4) is taken as the inverse of floor((m + y - 1) / 4),
+  // since the inverse keeps saturation. The y term is formed here, the sum in the next cycle.
+  logic [7:0] position_margin [64];
+  logic signed [Y_WIDTH:0] y_term [64];
+
+  always_comb begin
+    for (int position = 0; position < 64; position++) begin
+      case (competitor[position])
+        2'd2: position_margin[position] = block_margin[position / 8][2];
+        2'd3: position_margin[position] = block_margin[position / 8][3];
+        default: position_margin[position] = block_margin[position / 8][1];
+      endcase
+      if (hard[position]) begin
+        y_term[position] = (Y_WIDTH+1)'(signed'(in_y[Y_WIDTH*position +: Y_WIDTH])) - 9'sd1;
+      end else begin
+        y_term[position] = ~(Y_WIDTH+1)'(signed'(in_y[Y_WIDTH*position +: Y_WIDTH]));
+      end
+    end
+  end
+
+  // STAGE REGISTER
+  logic [7:0] margin_q [64];
+  logic signed [Y_WIDTH:0] y_term_q [64];
+  logic [63:0] fallback_q;             // no competitor
   logic [2:0] beta_q;
-  logic [63:0] hard_q;
-  logic [1:0] competitor_q [64];
-  logic [6:0] block_margin_q [8][1:3];
-  logic [64*Y_WIDTH-1:0] y_q;
-  logic disagree_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_q <= 1'b0;
-      slot_q <= '0;
-      beta_q <= '0;
+      out_valid <= 1'b0;
+      out_slot <= '0;
     end else begin
-      valid_q <= in_valid;
-      slot_q <= in_slot;
-      beta_q <= in_beta;
+      out_valid <= in_valid;
+      out_slot <= in_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    y_q <= in_y;
-    disagree_q <= disagree;
-    block_margin_q <= block_margin;
+    beta_q <= in_beta;
+    out_hard <= hard;
+    out_disagree <= disagree;
     for (int position = 0; position < 64; position++) begin
-      hard_q[position] <= sign_of[position][0];
-      competitor_q[position] <= competitor[position];
-    end
-  end
-
-  // MARGIN OF EACH POSITION
-  // Without a competitor the margin is not used.
-  logic [6:0] position_margin [64];
-
-  always_comb begin
-    for (int position = 0; position < 64; position++) begin
-      case (competitor_q[position])
-        2'd2: position_margin[position] = block_margin_q[position / 8][2];
-        2'd3: position_margin[position] = block_margin_q[position / 8][3];
-        default: position_margin[position] = block_margin_q[position / 8][1];
-      endcase
+      margin_q[position] <= position_margin[position];
+      y_term_q[position] <= y_term[position];
+      fallback_q[position] <= competitor[position] == 2'd0;
     end
   end
 
   // EXTRINSIC VALUES
-  // In halved units, d = +1 gives floor((m - y) / 4). For d = -1 the value floor(-(m + y) / 4)
-  // is taken as the inverse of floor((m + y - 1) / 4), since the inverse keeps saturation.
-  logic signed [Y_WIDTH:0] y_term [64];
+  // Formed from the stage register in the following cycle, for the receiver's registers.
   logic signed [Y_WIDTH:0] sum [64];
-  logic signed [Y_WIDTH-2:0] quarter [64];
   logic [EXT_WIDTH-1:0] saturated [64];
   logic [EXT_WIDTH-1:0] fallback_positive;
   logic [EXT_WIDTH-1:0] fallback_negative;
-  logic [64*EXT_WIDTH-1:0] ext_next;
 
   assign fallback_positive = {1'b0, beta_q};
   assign fallback_negative = -{1'b0, beta_q};
 
   always_comb begin
     for (int position = 0; position < 64; position++) begin
-      if (hard_q[position]) begin
-        y_term[position] = (Y_WIDTH+1)'(signed'(y_q[Y_WIDTH*position +: Y_WIDTH])) - 9'sd1;
-      end else begin
-        y_term[position] = ~(Y_WIDTH+1)'(signed'(y_q[Y_WIDTH*position +: Y_WIDTH]));
-      end
-      sum[position] = (Y_WIDTH+1)'(position_margin[position]) + y_term[position] + {{Y_WIDTH{1'b0}}, ~hard_q[position]};
-      quarter[position] = sum[position][Y_WIDTH:2];
-      if (quarter[position] > 7'sd7) begin
+      sum[position] = (Y_WIDTH+1)'(margin_q[position][6:0]) + y_term_q[position] + {{Y_WIDTH{1'b0}}, ~out_hard[position]};
+
+      // The quarter sum[8:2] fits four bits where sum[8:5] are all equal.
+      if (margin_q[position][7] || (!sum[position][8] && sum[position][7:5] != 3'b000)) begin
         saturated[position] = 4'd7;
-      end else if (quarter[position] < -7'sd8) begin
+      end else if (sum[position][8] && sum[position][7:5] != 3'b111) begin
         saturated[position] = 4'd8;
       end else begin
-        saturated[position] = quarter[position][3:0];
+        saturated[position] = sum[position][5:2];
       end
-      if (competitor_q[position] == 2'd0) begin
-        ext_next[EXT_WIDTH*position +: EXT_WIDTH] = hard_q[position] ? fallback_negative : fallback_positive;
-      end else if (hard_q[position]) begin
-        ext_next[EXT_WIDTH*position +: EXT_WIDTH] = ~saturated[position];
+
+      if (fallback_q[position]) begin
+        out_ext[EXT_WIDTH*position +: EXT_WIDTH] = out_hard[position] ? fallback_negative : fallback_positive;
+      end else if (out_hard[position]) begin
+        out_ext[EXT_WIDTH*position +: EXT_WIDTH] = ~saturated[position];
       end else begin
-        ext_next[EXT_WIDTH*position +: EXT_WIDTH] = saturated[position];
+        out_ext[EXT_WIDTH*position +: EXT_WIDTH] = saturated[position];
       end
     end
-  end
-
-  // OUTPUT REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_slot <= '0;
-    end else begin
-      out_valid <= valid_q;
-      out_slot <= slot_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    out_ext <= ext_next;
-    out_hard <= hard_q;
-    out_disagree <= disagree_q;
   end
 
 endmodule

@@ -1,9 +1,7 @@
 // Read capture, input sum and corner-turn bank feeding the transform with halves.
 module tpd_tile_in
   import tpd_pkg::*;
-#(
-  parameter bit FORWARD_LAST_TILE = 1'b1   // 0: halves leave from the bank only, one cycle later
-) (
+(
   input  logic clk,                    // free-running, for the bank gates
   input  logic eng_clk,
   input  logic rst_n,
@@ -66,6 +64,19 @@ module tpd_tile_in
     ext_capture <= ext_rd_data;
   end
 
+  // PASS SETTINGS
+  // Local copies, one for each pair of the tile. They change only between passes, and the first
+  // sum of a pass comes two cycles after its first read.
+  logic first_q [4];
+  logic [2:0] scale_q [4];
+
+  always_ff @(posedge eng_clk) begin
+    for (int j = 0; j < 4; j++) begin
+      first_q[j] <= pass_first;
+      scale_q[j] <= pass_scale;
+    end
+  end
+
   // INPUT SUM
   // Pair j of the tile sits in extrinsic SRAM (band + j) mod 4.
   logic [31:0] ext_pair [4];
@@ -87,8 +98,8 @@ module tpd_tile_in
         logic signed [3:0] extrinsic;
         logic signed [7:0] product;
         channel = {ch_capture[64 + 8*r + c], ch_capture[32 + 8*r + c], ch_capture[8*r + c]};
-        extrinsic = pass_first ? 4'sd0 : ext_pair[c/2][4*(2*r + c%2) +: 4];
-        product = extrinsic * $signed({1'b0, pass_scale});
+        extrinsic = first_q[c/2] ? 4'sd0 : ext_pair[c/2][4*(2*r + c%2) +: 4];
+        product = extrinsic * $signed({1'b0, scale_q[c/2]});
         tile_y[8*(8*r + c) +: 8] = 8'(4 * channel) + product;
       end
     end
@@ -117,24 +128,16 @@ module tpd_tile_in
   end
 
   // HALF SEQUENCER
-  // The A halves of a group follow its last A tile, the B halves its last B tile. With
-  // FORWARD_LAST_TILE the first half of each run leaves in the cycle that tile is summed and
-  // takes that tile's values from the sum instead of the bank. This saves a cycle of the group
-  // loop, and puts the sum and the transform's first stage in one cycle.
-  logic trigger_valid;
-  logic [3:0] trigger_tile;
+  // The A halves of a group follow its last A tile into the bank, the B halves its last B tile.
   logic trigger_a;
   logic trigger_b;
   logic [2:0] last_slot;
   logic next_valid;
   logic next_b;
   logic [2:0] next_slot;
-  logic half_live;
 
-  assign trigger_valid = FORWARD_LAST_TILE ? read_valid_1 : read_valid_2;
-  assign trigger_tile = FORWARD_LAST_TILE ? read_tile_1 : read_tile_2;
-  assign trigger_a = trigger_valid && trigger_tile == (pass_column ? 4'd7 : 4'd3);
-  assign trigger_b = trigger_valid && trigger_tile == (pass_column ? 4'd15 : 4'd7);
+  assign trigger_a = read_valid_2 && read_tile_2 == (pass_column ? 4'd7 : 4'd3);
+  assign trigger_b = read_valid_2 && read_tile_2 == (pass_column ? 4'd15 : 4'd7);
   assign last_slot = pass_column ? 3'd7 : 3'd3;
 
   always_comb begin
@@ -153,12 +156,10 @@ module tpd_tile_in
       half_valid <= 1'b0;
       half_b <= 1'b0;
       half_slot <= '0;
-      half_live <= 1'b0;
     end else begin
       half_valid <= next_valid;
       half_b <= next_b;
       half_slot <= next_slot;
-      half_live <= FORWARD_LAST_TILE & (trigger_a | trigger_b);
     end
   end
 
@@ -185,7 +186,6 @@ module tpd_tile_in
 
   // HALF READ-OUT
   // Row half value i: slot 4h + i/8, entry (row, i mod 8). Column half value i: slot 8h + i/4, entry (i mod 4, column).
-  // The live values of a first half are row 0 (values 24 to 31) or column 0 (values 28 to 31) of the summed tile.
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       logic [7:0] value;
@@ -195,12 +195,6 @@ module tpd_tile_in
       end
       for (int k = 0; k < 16; k++) begin
         value = value | ({8{column_select[i/4][k]}} & bank[8*(k/8) + i/4][8*(8*(i%4) + k%8) +: 8]);
-      end
-      if (half_live && !pass_column && i >= 24) begin
-        value = tile_y[8*(i%8) +: 8];
-      end
-      if (half_live && pass_column && i >= 28) begin
-        value = tile_y[8*(8*(i%4)) +: 8];
       end
       half_y[8*i +: 8] = value;
     end

@@ -2,7 +2,7 @@
 module tpd_tile_out
   import tpd_pkg::*;
 (
-  input  logic clk,                    // free-running, for the slot gates
+  input  logic clk,                    // free-running, for the store gates
   input  logic eng_clk,
   input  logic rst_n,
   input  logic scan_en,
@@ -15,11 +15,11 @@ module tpd_tile_out
   // VECTORS FROM THE EXTRINSIC STAGE
   input  logic vector_valid,
   input  logic [2:0] vector_slot,
-  input  logic [64*4-1:0] vector_ext,
+  input  logic [64*4-1:0] vector_ext,  // formed in this cycle, to be registered here
   input  logic [63:0] vector_hard,
 
   // EXTRINSIC WRITES
-  output logic ext_wr_en,
+  output logic [3:0] ext_wr_en,        // SRAM s at [s]
   output logic [4*8-1:0] ext_wr_addr,  // SRAM s at [8s +: 8]
   output logic [4*32-1:0] ext_wr_data,
   output logic group_last_write,
@@ -32,7 +32,7 @@ module tpd_tile_out
 );
 
   // GROUP COUNT
-  // Counts bands in a row pass and column groups in a column pass.
+  // Counts bands in a row pass and column groups in a column pass, by the vectors that arrive.
   logic [3:0] group_count;
   logic group_end;
 
@@ -48,124 +48,167 @@ module tpd_tile_out
     end
   end
 
-  // VECTOR SLOTS
-  // Row pass: slot {band parity, row}, so two bands can be in flight. Column pass: slot = column.
-  logic [64*4-1:0] slot_ext [8];
-  logic [2:0] slot_index;
-  logic [7:0] slot_clk;
+  // STORE SELECTS
+  // Copies for each SRAM. In a row pass SRAM s takes pair (s - band) mod 4 of each tile, and the
+  // band changes at least four cycles before its first row arrives.
+  logic [3:0] row_pick [4];            // one-hot pair of the tile, row pass only
+  logic column_pick [4];
 
-  assign slot_index = pass_column ? vector_slot : {group_count[0], vector_slot[1:0]};
-
-  for (genvar k = 0; k < 8; k++) begin : g_slot
-    tpd_clock_gate u_clock_gate (
-      .clk(clk),
-      .enable(vector_valid && slot_index == 3'(k)),
-      .test_enable(scan_en),
-      .gclk(slot_clk[k])
-    );
-
-    logic [64*4-1:0] slot_q;
-
-    always_ff @(posedge slot_clk[k]) begin
-      slot_q <= vector_ext;
-    end
-
-    assign slot_ext[k] = slot_q;
-  end
-
-  // WRITE SEQUENCE
-  // A band's first tile goes out in the cycle its row 3 arrives, a column group's first strip
-  // in the cycle its column 1 arrives, with that vector taken straight from the extrinsic
-  // stage's registers, because a write register would lengthen the group loop. Rows and
-  // columns of a group arrive on consecutive cycles, so the sequence is armed one vector
-  // ahead and every select of the write path comes from a register.
-  logic arm;
-  logic write_active;
-  logic write_live;                    // first write, one vector taken live
-  logic [3:0] write_index;
-  logic [3:0] write_group;
-  logic last_index;
-
-  assign arm = vector_valid && (pass_column ? vector_slot == 3'd0 : vector_slot[1:0] == 2'd2);
-  assign last_index = write_index == (pass_column ? 4'd15 : 4'd7);
-  assign group_last_write = write_active & last_index;
-  assign pass_done = group_last_write & (write_group == (pass_column ? 4'd7 : 4'd15));
-
-  always_ff @(posedge eng_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_active <= 1'b0;
-      write_live <= 1'b0;
-      write_index <= '0;
-      write_group <= '0;
-    end else if (arm) begin
-      write_active <= 1'b1;
-      write_live <= 1'b1;
-      write_index <= '0;
-      write_group <= group_count;
-    end else if (write_active) begin
-      write_active <= !last_index;
-      write_live <= 1'b0;
-      write_index <= write_index + 4'd1;
+  always_ff @(posedge eng_clk) begin
+    for (int sram = 0; sram < 4; sram++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        row_pick[sram][pair] <= !pass_column && 2'(sram) - group_count[1:0] == 2'(pair);
+      end
+      column_pick[sram] <= pass_column;
     end
   end
 
-  // SLOT VIEW WITH THE LIVE VECTOR
-  logic [64*4-1:0] slot_view [8];
+  // STORE
+  // Word w of SRAM s holds the SRAM word of write w: {band parity, tile} in a row pass, {pair,
+  // strip} in a column pass. The vectors are turned on the way in, so every word leaves
+  // unchanged. A row fills nibble row r of the words of its band parity, a column c nibble
+  // column c mod 2 of the words of pair c / 2, so each quarter of the words has a gate for
+  // every SRAM, row and nibble column.
+  logic [31:0] store_next [16][4];
+  logic [31:0] store [16][4];
+  logic load [4][4][2];                // [quarter][row][nibble column]
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      slot_view[k] = slot_ext[k];
-    end
-    if (write_live && !pass_column) begin
-      slot_view[{write_group[0], 2'd3}][31:0] = vector_ext[31:0];
-    end
-    if (write_live && pass_column) begin
-      slot_view[1][63:0] = vector_ext[63:0];
-    end
-  end
-
-  // WORDS
-  // Word j of a tile is pair j, word i of a strip is band i of the strip; both are rotated
-  // onto the SRAMs by the band (row pass) or the pair (column pass).
-  logic [2:0] tile;
-  logic [1:0] pair;
-  logic [1:0] strip;
-  logic [1:0] rotation;
-  logic [31:0] word [4];
-
-  assign tile = write_index[2:0];
-  assign pair = write_index[3:2];
-  assign strip = write_index[1:0];
-  assign rotation = pass_column ? pair : write_group[1:0];
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      for (int r = 0; r < 4; r++) begin
-        for (int q = 0; q < 2; q++) begin
-          logic [3:0] row_value;
-          logic [3:0] column_value;
-          row_value = slot_view[{write_group[0], 2'(r)}][4*(8*tile + 2*j + q) +: 4];
-          column_value = slot_view[{pair, 1'(q)}][4*(16*strip + 4*j + r) +: 4];
-          word[j][4*(2*r + q) +: 4] = pass_column ? column_value : row_value;
+    for (int word = 0; word < 16; word++) begin
+      for (int sram = 0; sram < 4; sram++) begin
+        for (int row = 0; row < 4; row++) begin
+          for (int half = 0; half < 2; half++) begin
+            logic [3:0] value;
+            value = {4{column_pick[sram]}} & vector_ext[4*(16*(word%4) + 4*((sram - word/4 + 4) % 4) + row) +: 4];
+            for (int pair = 0; pair < 4; pair++) begin
+              value = value | ({4{row_pick[sram][pair]}} & vector_ext[4*(8*(word%8) + 2*pair + half) +: 4]);
+            end
+            store_next[word][sram][4*(2*row + half) +: 4] = value;
+          end
         end
       end
     end
   end
 
   always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      logic [1:0] source;
-      source = 2'(s) - rotation;
-      ext_wr_data[32*s +: 32] = word[source];
-      if (pass_column) begin
-        ext_wr_addr[8*s +: 8] = {1'b0, strip, source, write_group[2:0]};
-      end else begin
-        ext_wr_addr[8*s +: 8] = {1'b0, write_group, tile};
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      for (int row = 0; row < 4; row++) begin
+        for (int half = 0; half < 2; half++) begin
+          if (pass_column) begin
+            load[quarter][row][half] = vector_valid && vector_slot == 3'(2*quarter + half);
+          end else begin
+            load[quarter][row][half] = vector_valid && vector_slot[1:0] == 2'(row) && group_count[0] == 1'(quarter / 2);
+          end
+        end
       end
     end
   end
 
-  assign ext_wr_en = write_active;
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+    for (genvar sram = 0; sram < 4; sram++) begin : g_sram
+      for (genvar row = 0; row < 4; row++) begin : g_row
+        for (genvar half = 0; half < 2; half++) begin : g_half
+          logic gclk;
+          logic [3:0] nibble_q [4];
+
+          tpd_clock_gate u_clock_gate (
+            .clk(clk),
+            .enable(load[quarter][row][half]),
+            .test_enable(scan_en),
+            .gclk(gclk)
+          );
+
+          always_ff @(posedge gclk) begin
+            for (int word = 0; word < 4; word++) begin
+              nibble_q[word] <= store_next[4*quarter + word][sram][4*(2*row + half) +: 4];
+            end
+          end
+
+          for (genvar word = 0; word < 4; word++) begin : g_word
+            assign store[4*quarter + word][sram][4*(2*row + half) +: 4] = nibble_q[word];
+          end
+        end
+      end
+    end
+  end
+
+  // WRITE SEQUENCE
+  // A band's first tile goes out in the cycle its row 3 arrives, a column group's first strip in
+  // the cycle its column 1 arrives, with that vector taken on its way into the store, because a
+  // further register would lengthen the group loop. Rows and columns of a group arrive on
+  // consecutive cycles, so the sequence is armed one vector ahead. Enables, addresses and word
+  // selects are registers kept for each SRAM.
+  logic arm;
+  logic write_active;
+  logic [3:0] write_index;
+  logic [3:0] write_group;
+  logic last_index;
+  logic next_active;
+  logic [3:0] next_index;
+  logic [3:0] next_group;
+  logic [15:0] word_pick [4];          // one-hot store word of the current write
+  logic live_row [4];                  // row 3 taken from the vector
+  logic live_column [4];               // column 1 taken from the vector
+
+  assign arm = vector_valid && (pass_column ? vector_slot == 3'd0 : vector_slot[1:0] == 2'd2);
+  assign last_index = write_index == (pass_column ? 4'd15 : 4'd7);
+  assign group_last_write = write_active & last_index;
+  assign pass_done = group_last_write & (write_group == (pass_column ? 4'd7 : 4'd15));
+  assign next_active = arm | (write_active & !last_index);
+  assign next_index = arm ? 4'd0 : write_index + 4'd1;
+  assign next_group = arm ? group_count : write_group;
+
+  always_ff @(posedge eng_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_active <= 1'b0;
+      write_index <= '0;
+      write_group <= '0;
+      ext_wr_en <= '0;
+    end else begin
+      write_active <= next_active;
+      write_index <= next_index;
+      write_group <= next_group;
+      ext_wr_en <= {4{next_active}};
+    end
+  end
+
+  always_ff @(posedge eng_clk) begin
+    for (int sram = 0; sram < 4; sram++) begin
+      logic [1:0] source;
+      source = 2'(sram) - next_index[3:2];
+      if (pass_column) begin
+        ext_wr_addr[8*sram +: 8] <= {1'b0, next_index[1:0], source, next_group[2:0]};
+        word_pick[sram] <= next_active ? 16'b1 << next_index : 16'b0;
+      end else begin
+        ext_wr_addr[8*sram +: 8] <= {1'b0, next_group, next_index[2:0]};
+        word_pick[sram] <= next_active ? 16'b1 << {next_group[0], next_index[2:0]} : 16'b0;
+      end
+      live_row[sram] <= arm & !pass_column;
+      live_column[sram] <= arm & pass_column;
+    end
+  end
+
+  // WRITE DATA
+  // On the first write of a group the live nibbles come from the store's input for word 0,
+  // which in a row pass carries the same values as word 8.
+  always_comb begin
+    for (int sram = 0; sram < 4; sram++) begin
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        logic value;
+        value = 1'b0;
+        for (int word = 0; word < 16; word++) begin
+          value = value | (word_pick[sram][word] & store[word][sram][bit_index]);
+        end
+        if (live_row[sram] && bit_index / 8 == 3) begin
+          value = store_next[0][sram][bit_index];
+        end
+        if (live_column[sram] && (bit_index / 4) % 2 == 1) begin
+          value = store_next[0][sram][bit_index];
+        end
+        ext_wr_data[32*sram + bit_index] = value;
+      end
+    end
+  end
 
   // DECODED BITS
   // Information columns arrive in ascending order; each adds K_col bits to the packet.
