@@ -149,14 +149,18 @@ the edge that writes the first word, a column group takes
      - 2
    * - Search, best and next three
      - 2
-   * - Extrinsic, scale, saturation, driving the macro's write pins
-     - 2
+   * - Signs, competitor, margin and y term, registered
+     - 1
+   * - Sum, saturation and fallback, driving the macro's write pins
+     - 1
 
 The macros' setup time on the write inputs is near zero at the slow corner,
-so the last extrinsic stage drives the write data and address without a
-further register. The cycle-by-cycle tables of both groups are in the
-engine schedule note, and ``scripts/check_loop.sh`` measures the loop for
-every code pair in both passes.
+so on a group's first write the values that are just being formed go to the
+write pins without a further register. All other write words come from a
+store of finished SRAM words, whose enables, addresses and word selects are
+registers loaded a cycle ahead for each SRAM. The cycle-by-cycle tables of
+both groups are in the engine schedule note, and ``scripts/check_loop.sh``
+measures the loop for every code pair in both passes.
 
 A frame takes ``N x (120 + L_row + 112 + L_col)`` cycles plus a few for
 ``N`` iterations: 15 further row groups of 8 reads, the last row group's
