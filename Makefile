@@ -12,7 +12,8 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SKY130_RTL_FILES := $(subst rtl/ihp/,rtl/sky130/,$(RTL_FILES))
 
-.PHONY: all synth synth-sky130 floorplan pdn place image check-floorplan signoff-early clean FORCE
+.PHONY: all synth synth-sky130 floorplan pdn place cts grt route final gds image check-floorplan signoff-early \
+	equivalence ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -22,6 +23,11 @@ synth-sky130: $(BUILD)/sky130/tpd.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 image: $(BUILD)/3_place.png
 
 # CONTENT STAMPS
@@ -40,7 +46,7 @@ define layout_stage
 	@test -f $(BUILD)/$(2).odb
 endef
 
-FLOW_COMMON := flow/tpd/setup.tcl flow/lib/stage.tcl tools/tools.mk $(SDC_FILES)
+FLOW_COMMON := flow/tpd/setup.tcl flow/lib/stage.tcl tools/tools.mk $(PNR_OPTIONS) $(SDC_FILES)
 
 # SYNTHESIS
 $(BUILD)/stamps/1_synth: $(RTL_FILES) design.json tools/synth.tcl tools/tools.mk constraints/tpd_func.sdc FORCE
@@ -75,11 +81,59 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/stamps/2_floorplan
 	$(call layout_stage,pdn,2_floorplan)
 
 # PLACEMENT
-$(BUILD)/stamps/3_place: $(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/tpd/place.tcl flow/tpd/stitch.tcl FORCE
+$(BUILD)/stamps/3_place: $(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/tpd/place.tcl flow/tpd/stitch.tcl \
+		flow/tpd/reset_tree.tcl FORCE
 	$(stamp)
 
 $(BUILD)/3_place.odb: $(BUILD)/stamps/3_place
 	$(call layout_stage,place,3_place)
+
+# CLOCK TREE
+$(BUILD)/stamps/4_cts: $(BUILD)/3_place.odb $(FLOW_COMMON) flow/tpd/clock.tcl FORCE
+	$(stamp)
+
+$(BUILD)/4_cts.odb: $(BUILD)/stamps/4_cts
+	$(call layout_stage,clock,4_cts)
+
+# ROUTING
+$(BUILD)/stamps/5_1_grt: $(BUILD)/4_cts.odb $(FLOW_COMMON) flow/tpd/global_route.tcl FORCE
+	$(stamp)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/stamps/5_1_grt
+	$(call layout_stage,global_route,5_1_grt)
+
+$(BUILD)/stamps/5_2_route: $(BUILD)/5_1_grt.odb $(FLOW_COMMON) flow/tpd/detail_route.tcl FORCE
+	$(stamp)
+
+$(BUILD)/5_2_route.odb: $(BUILD)/stamps/5_2_route
+	$(call layout_stage,detail_route,5_2_route)
+
+# FINAL
+$(BUILD)/stamps/6_final: $(BUILD)/5_2_route.odb $(FLOW_COMMON) flow/tpd/final.tcl FORCE
+	$(stamp)
+
+$(BUILD)/6_final.odb: $(BUILD)/stamps/6_final
+	$(call layout_stage,final,6_final)
+
+# The GDS is merged by KLayout with the ORFS utilities where they lie. The technology file gets the LEF files by
+# paths that count from the DEF's real folder, since build is a link.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(GDS_LEF_FILES) \
+		--map-files $(PLATFORM_DIR)/sg13g2.map --reference-dir $$(realpath $(BUILD))
+
+# The SRAM's GDS holds bit cells that are empty by design, as in the ORFS platform's settings.
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=tpd -rd in_def=$(BUILD)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+		> $(BUILD)/logs/6_final_gds.log 2>&1 || (tail -20 $(BUILD)/logs/6_final_gds.log; exit 1)
 
 # PICTURE AND CHECKS
 # The picture is drawn by OpenROAD from the DEF.
@@ -90,8 +144,39 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/tpd/image.tcl
 check-floorplan: $(BUILD)/3_place.odb
 	python3 flow/scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(BUILD)/3_place.def
 
+SIGNOFF_EARLY_DIR ?= build/signoff-early
 signoff-early: $(BUILD)/3_place.odb
-	signoff run signoff/tpd.toml --early $(BUILD)/3_place.def
+	signoff run signoff/tpd.toml --early $(BUILD)/3_place.def --out $(SIGNOFF_EARLY_DIR)
+
+# EQUIVALENCE
+# The netlist of the last stage database that exists is compared with the RTL in functional mode, with the scan
+# outputs left out. EQUIV_STAGE names another stage.
+LAYOUT_STAGES := 3_place 4_cts 5_1_grt 5_2_route 6_final
+EQUIV_STAGE ?= $(lastword 3_place $(basename $(notdir $(wildcard $(LAYOUT_STAGES:%=$(BUILD)/%.odb)))))
+EQUIV_DIR := $(BUILD)/equivalence
+
+$(EQUIV_DIR)/inputs/$(EQUIV_STAGE).v: $(BUILD)/$(EQUIV_STAGE).odb flow/tpd/netlist.tcl flow/tpd/setup.tcl
+	@mkdir -p $(@D) $(BUILD)/logs
+	BUILD_DIR=$(BUILD) NETLIST_STAGE=$(EQUIV_STAGE) NETLIST_FILE=$@ NETLIST_REMOVE_PORTS="scan_out*" \
+		$(PNR) flow/tpd/netlist.tcl > $(BUILD)/logs/$(EQUIV_STAGE)_netlist.log 2>&1 \
+		|| (tail -20 $(BUILD)/logs/$(EQUIV_STAGE)_netlist.log; exit 1)
+
+include tools/equivalence.mk
+
+equivalence: $(EQUIV_DIR)/$(EQUIV_STAGE).pass
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)
+
+# PORT CHECKS
+.PHONY: port-check-sky130 port-check-ihp
+
+port-check-sky130:
+	bash scripts/port_check_sky130.sh $(BUILD)
+
+port-check-ihp: $(BUILD)/3_place.odb $(BUILD)/sky130/tpd.v
+	python3 scripts/port_check_ihp.py --build $(BUILD)

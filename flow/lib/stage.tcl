@@ -1,7 +1,10 @@
 # Reads the views, the design of the previous stage and the constraints, and sets the wire estimate.
 proc load_stage {input} {
-    foreach liberty $::liberty_files {
-        read_liberty $liberty
+    define_corners {*}$::corners
+    foreach corner $::corners {
+        foreach liberty $::liberty_files($corner) {
+            read_liberty -corner $corner $liberty
+        }
     }
     if {[file extension $input] eq ".odb"} {
         read_db $input
@@ -54,7 +57,7 @@ proc report_figures {stage {timing 0}} {
         set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
-        } else {
+        } elseif {![$master isFiller]} {
             set cell_area [expr {$cell_area + $area}]
             incr cells
         }
@@ -68,10 +71,25 @@ proc report_figures {stage {timing 0}} {
         [format "core_area_um2 %.1f" $core_area] \
         [format "utilization_pct %.2f" $utilization]]
     if {$timing} {
+        lappend lines "clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
         lappend lines [format "setup_wns_ns %.3f" [sta::worst_slack -max]]
         lappend lines [format "setup_tns_ns %.3f" [sta::total_negative_slack -max]]
+        foreach corner $::corners {
+            lappend lines [format "setup_wns_%s_ns %.3f" $corner [sta::worst_slack -max -corner $corner]]
+            lappend lines [format "setup_tns_%s_ns %.3f" $corner [sta::total_negative_slack -max -corner $corner]]
+            lappend lines [format "hold_wns_%s_ns %.3f" $corner [sta::worst_slack -min -corner $corner]]
+            lappend lines [format "hold_tns_%s_ns %.3f" $corner [sta::total_negative_slack -min -corner $corner]]
+        }
     }
     set file [open $report w]
+    puts $file [join $lines \n]
+    close $file
+    puts [join $lines \n]
+}
+
+# Adds lines to a stage's figures
+proc append_figures {stage lines} {
+    set file [open $::build_dir/reports/$stage.rpt a]
     puts $file [join $lines \n]
     close $file
     puts [join $lines \n]
@@ -110,4 +128,147 @@ proc unit_of {pin} {
         return top
     }
     return [join [lrange [split $inst .] 0 end-1] .]
+}
+
+# Hold at the SRAM inputs at each corner: the worst slack and the failing pins of each macro, and the worst paths
+proc report_sram_hold {stage} {
+    set srams [get_cells -hierarchical -filter "ref_name == $::sram_master"]
+    set inputs [get_pins -of_objects $srams -filter "direction == input"]
+    set report [open $::build_dir/reports/$stage.sram_hold.rpt w]
+    set figures {}
+    foreach corner $::corners {
+        set worst [dict create]
+        set failing [dict create]
+        set timed [dict create]
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -to $inputs -group_path_count 100000 \
+                -endpoint_path_count 1] {
+            set slack [get_property $path_end slack]
+            set macro [get_full_name [get_property [get_property $path_end endpoint] instance]]
+            dict incr timed $macro
+            dict incr failing $macro [expr {$slack < 0}]
+            if {![dict exists $worst $macro] || $slack < [dict get $worst $macro]} {
+                dict set worst $macro $slack
+            }
+        }
+        puts $report "corner $corner"
+        puts $report [format "%-44s %9s %7s %7s" macro worst_ns failing timed]
+        foreach macro [lsort [dict keys $worst]] {
+            puts $report [format "%-44s %9.3f %7d %7d" $macro [dict get $worst $macro] [dict get $failing $macro] \
+                [dict get $timed $macro]]
+        }
+        puts $report ""
+        set all_worst [tcl::mathfunc::min {*}[dict values $worst]]
+        set all_failing [tcl::mathop::+ {*}[dict values $failing]]
+        lappend figures [format "sram_hold_wns_%s_ns %.3f" $corner $all_worst]
+        lappend figures [format "sram_hold_failing_%s %d" $corner $all_failing]
+    }
+    close $report
+    foreach corner $::corners {
+        report_checks -path_delay min -corner $corner -to $inputs -group_path_count 3 -format full_clock_expanded \
+            >> $::build_dir/reports/$stage.sram_hold.rpt
+    }
+    append_figures $stage $figures
+}
+
+# Repair adds its new cells to the group of the cells that they serve, so that buffers on a net out of a region are
+# pulled into it. Only the cells whose names match the pattern stay in the group.
+proc keep_group_to {group pattern} {
+    set group [[ord::get_db_block] findGroup $group]
+    set released 0
+    foreach inst [$group getInsts] {
+        if {![regexp $pattern [$inst getName]]} {
+            $group removeInst $inst
+            incr released
+        }
+    }
+    puts "[$group getName]: $released added cells released"
+}
+
+# Early and late arrival of the clock's rising edge at a pin, at one corner; empty where the pin sees the
+# falling edge instead, behind an odd count of inverters
+proc clock_arrival {pin corner} {
+    sta::with_output_to_variable text {
+        report_arrival -scene $corner -digits 4 $pin
+    }
+    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [list $early $late]
+    }
+    return {}
+}
+
+# Clock pins of the registers, and of the SRAMs
+proc register_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[lsearch -exact $::flop_masters $master] >= 0 || [string match sg13g2_sdf* $master]} {
+            lappend pins [get_pins [$inst getName]/CLK]
+        }
+    }
+    return $pins
+}
+
+proc sram_clock_pins {} {
+    set srams [get_cells -hierarchical -filter "ref_name == $::sram_master"]
+    return [get_pins -of_objects $srams -filter "name == A_CLK || name == B_CLK"]
+}
+
+# Insertion delay, skew and the SRAMs' lead over the registers at each corner, by late arrivals
+proc report_clock_tree {stage} {
+    set report [open $::build_dir/reports/$stage.clock.rpt w]
+    set figures {}
+    set registers [register_clock_pins]
+    set srams [sram_clock_pins]
+    foreach corner $::corners {
+        set register_late {}
+        foreach pin $registers {
+            lappend register_late [lindex [clock_arrival $pin $corner] 1]
+        }
+        set register_late [lsort -real $register_late]
+        puts $report "corner $corner"
+        puts $report [format "%-52s %8s %8s" pin early_ns late_ns]
+        set sram_late {}
+        foreach pin $srams {
+            lassign [clock_arrival $pin $corner] early late
+            lappend sram_late $late
+            puts $report [format "%-52s %8.3f %8.3f" [get_full_name $pin] $early $late]
+        }
+        set register_min [lindex $register_late 0]
+        set register_max [lindex $register_late end]
+        set register_median [lindex $register_late [expr {[llength $register_late] / 2}]]
+        set sram_max [tcl::mathfunc::max {*}$sram_late]
+        puts $report [format "registers %d, late arrival %.3f to %.3f ns, median %.3f ns" \
+            [llength $register_late] $register_min $register_max $register_median]
+        puts $report ""
+        lappend figures [format "clock_insertion_%s_ns %.3f" $corner [expr {max($register_max, $sram_max)}]]
+        lappend figures [format "clock_register_min_%s_ns %.3f" $corner $register_min]
+        lappend figures [format "clock_register_max_%s_ns %.3f" $corner $register_max]
+        lappend figures [format "clock_skew_%s_ns %.3f" $corner [expr {$register_max - $register_min}]]
+        lappend figures [format "clock_sram_min_%s_ns %.3f" $corner [tcl::mathfunc::min {*}$sram_late]]
+        lappend figures [format "clock_sram_max_%s_ns %.3f" $corner $sram_max]
+        lappend figures [format "sram_clock_lead_%s_ns %.3f" $corner [expr {$register_min - $sram_max}]]
+    }
+    close $report
+    foreach corner $::corners {
+        report_clock_skew -corner $corner >> $::build_dir/reports/$stage.clock.rpt
+    }
+    append_figures $stage $figures
+}
+
+# Markers in a congestion or DRC report, one for each "violation type" entry; none where no file was written
+proc count_markers {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+# Extracts the routed wires and has the timer read them at every corner
+proc extract_stage {stage} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::build_dir/$stage.spef
+    read_spef $::build_dir/$stage.spef
 }

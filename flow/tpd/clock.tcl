@@ -1,0 +1,171 @@
+source flow/tpd/setup.tcl
+load_stage $build_dir/3_place.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# ROOT
+# The kit's buffer of the RTL (sg13g2_buf_16) is the root of the tree. It stands at the clock pin, at the core's
+# west edge in the SRAM channel at mid-height, so that the trunks start there.
+set root [$block findInst u_clock_buffer.u_cell]
+set clock_pin [$block findBTerm clk]
+lassign [$clock_pin getFirstPinLocation] found clock_x clock_y
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set core [$block getCoreArea]
+set root_x [microns [$core xMin]]
+set root_y [expr {[microns [$core yMin]] + floor(([microns $clock_y] - [microns [$core yMin]]) / $row_height) * $row_height}]
+place_inst -name u_clock_buffer.u_cell -location [list $root_x $root_y] -status PLACED
+set root_net [[$root findITerm X] getNet]
+
+# SRAM CLOCK PINS
+# The SRAM clock pins leave the clock net while the tree is built, so that it is balanced over the clock gates
+# and the registers alone. They are hung on it again below, earlier than the registers.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        foreach pin {A_CLK B_CLK} {
+            [$inst findITerm $pin] disconnect
+        }
+    }
+}
+
+# TREE
+# Clusters of 8 sinks at most, which is the library's fanout limit. The clock gates of the RTL stay the only
+# gating level and are not copied. A bound on the distance between buffers doubled the depth of the tree, so
+# none is set.
+set cluster_size 8
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cluster_size {*}$tree_options
+
+# SRAM CLOCKS
+# The SRAMs' input hold at slow (0.6 to 1.4 ns) needs their clock ahead of the registers' by sram_clock_lead,
+# by the late arrival at slow. Each SRAM gets a buffer of its own, fed from a net of the tree above the clock
+# gates whose clock comes early enough.
+set sram_clock_lead 0.5
+set sram_clock_margin 0.1
+set sram_clock_buffer sg13g2_buf_8
+estimate_parasitics -placement
+set register_min 1e9
+foreach pin [register_clock_pins] {
+    set register_min [expr {min($register_min, [lindex [clock_arrival $pin slow] 1])}]
+}
+set sram_target [expr {$register_min - $sram_clock_lead - $sram_clock_margin}]
+puts [format "SRAM clocks: registers from %.3f ns, SRAMs by %.3f ns" $register_min $sram_target]
+
+# Taps are the nets from the root through buffers and inverters alone, up to the SRAMs' target, that carry the
+# rising edge.
+set taps {}
+set pending [list $root_net]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [$net getFirstOutput]
+    set arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
+    if {$arrival ne "" && [lindex $arrival 1] > $sram_target} {
+        continue
+    }
+    if {$arrival ne ""} {
+        lappend taps [list $net [lindex $arrival 1] {*}[[$driver getInst] getLocation]]
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            lappend pending [[$inst getFirstOutput] getNet]
+        }
+    }
+}
+puts "SRAM clocks: [llength $taps] taps"
+
+# Each buffer stands beside the driver of its tap, so that its long wire to the SRAM hangs on the buffer and not
+# on the tree. It takes the nearest tap that leaves tap_delay to reach the target, within tap_window of that, or
+# else the nearest earlier one. A buffer that comes out late moves to an earlier tap, by what it missed.
+set tap_delay 0.15
+set tap_window 0.3
+set sram_buffers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set name [$inst getName]
+    foreach pin {A_CLK B_CLK} {
+        [$inst findITerm $pin] connect $root_net
+    }
+    set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins "$name/A_CLK $name/B_CLK"] \
+        -buffer_name sram_clock -net_name sram_clock]
+    lassign [[$inst findITerm A_CLK] getAvgXY] found x y
+    dict set sram_buffers $name [list [$block findInst [get_full_name $buffer]] [expr {$sram_target - $tap_delay}] $x $y]
+}
+for {set round 1} {$round <= 4} {incr round} {
+    dict for {name entry} $sram_buffers {
+        lassign $entry buffer latest pin_x pin_y
+        set best {}
+        foreach tap $taps {
+            lassign $tap net arrival x y
+            if {$arrival > $latest} {
+                continue
+            }
+            set rank [expr {($arrival < $latest - $tap_window ? 1e9 : 0) + abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $rank < [lindex $best 0]} {
+                set best [linsert $tap 0 $rank]
+            }
+        }
+        lassign $best rank net arrival x y
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $net
+        $buffer setLocation $x $y
+    }
+    estimate_parasitics -placement
+    set late 0
+    dict for {name entry} $sram_buffers {
+        lassign $entry buffer latest pin_x pin_y
+        set arrival [lindex [clock_arrival [get_pins $name/A_CLK] slow] 1]
+        puts [format "round %d: %-44s %.3f ns from %s" $round $name $arrival [[[$buffer findITerm A] getNet] getName]]
+        if {$arrival > $sram_target} {
+            dict set sram_buffers $name [list $buffer [expr {$latest - ($arrival - $sram_target) - 0.02}] $pin_x $pin_y]
+            incr late
+        }
+    }
+    if {$late == 0} {
+        break
+    }
+}
+
+# Repair leaves the SRAM clock buffers as they stand.
+dict for {name entry} $sram_buffers {
+    set_dont_touch [[lindex $entry 0] getName]
+}
+
+# CONSTRAINTS
+# Clocks are propagated from here on.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# REPAIR
+# Setup first, then hold at both corners, with the SRAM hold margin. Setup is repaired with a margin for the
+# detours that routing adds round the crowded mouths of the SRAM channels.
+repair_clock_nets
+estimate_parasitics -placement
+repair_design
+set route_setup_margin 0.4
+repair_timing -setup -setup_margin $route_setup_margin
+set_clock_uncertainty -hold $sram_hold_uncertainty [sram_clock_pins]
+repair_timing -hold
+unset_clock_uncertainty -hold [sram_clock_pins]
+read_constraints
+
+# DETAILED PLACEMENT
+keep_group_to south_band {^(u_dispatch|u_packer)\.}
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_figures 4_cts 1
+report_clock_tree 4_cts
+report_worst_paths 4_cts
+report_sram_hold 4_cts
+report_cts -out_file $build_dir/reports/4_cts.cts.rpt
+save_stage 4_cts

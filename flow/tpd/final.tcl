@@ -1,0 +1,23 @@
+source flow/tpd/setup.tcl
+set clock_tree_built 1
+load_stage $build_dir/5_2_route.odb
+
+# CHECKS
+# The violations are those that detailed routing left.
+check_placement
+set antenna_count [check_antennas -report_file $build_dir/reports/6_final.antenna.rpt]
+
+# OUTPUTS
+save_stage 6_final
+write_verilog $build_dir/6_final.v
+write_sdc $build_dir/6_final.sdc
+
+# REPORTS
+extract_stage 6_final
+report_figures 6_final 1
+append_figures 6_final [list \
+    "drc_markers [count_markers $build_dir/reports/5_2_route.drc.rpt]" \
+    "antenna_violations $antenna_count"]
+report_clock_tree 6_final
+report_worst_paths 6_final
+report_sram_hold 6_final

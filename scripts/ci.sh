@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Every check that a landing must pass, in order of cost. Each step's log is in build/ci/.
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    printf '%-24s pass  %5d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    printf '%-24s FAIL  %5d s  (%s)\n' "$name" $((SECONDS - start)) "$logs/$name.log"
+    tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# MODEL AND CASES
+step model python3 -m unittest -q model.test_model
+step cases python3 model/gen_cases.py --check
+
+# FUNCTION
+step signoff-function signoff run signoff/tpd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-function
+step group-loop bash scripts/check_loop.sh
+
+# LAYOUT
+step flow make place NUM_THREADS=8
+step floorplan-check make check-floorplan
+step signoff-early make signoff-early
+step equivalence make equivalence
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
