@@ -188,11 +188,14 @@ tester drives the same pin at 25 MHz, and the constraints name that clock
 
 ``rst_n`` passes a two-stage synchronizer (``tpd_reset_sync``) whose stages
 have no reset of their own, so both the assertion and the release of the
-reset are aligned to ``clk``. The synchronized reset drives the asynchronous
-clear of every other register. In functional mode the handshake outputs
+reset are aligned to ``clk``. The synchronized reset clears a reset register
+for each engine and one for the dispatcher and packer, and these drive the
+asynchronous clear of the registers in their region. All of them are
+cleared at once and released on the same edge, one edge after the
+synchronizer, so each reset tree starts inside its own region. In functional mode the handshake outputs
 therefore fall right after a clock edge, and stay low until the release has
-reached every register. ``test_mode`` bypasses the synchronizer, so that scan
-test controls the reset directly. The synchronizer's flops are kept out of
+reached every register. ``test_mode`` bypasses the synchronizer and the reset
+registers, so that scan test controls the reset directly. The synchronizer's flops are kept out of
 the scan chains.
 
 Clock gates are instantiated through ``tpd_clock_gate`` for each engine's

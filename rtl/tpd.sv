@@ -32,6 +32,10 @@ module tpd
 
   logic                              clk_core;
   logic                              rst_core_n;
+  logic [NUM_ENGINES-1:0]            engine_reset_pipe;
+  logic [NUM_ENGINES-1:0]            rst_engine_n;
+  logic                              port_reset_pipe;
+  logic                              rst_port_n;
 
   logic [NUM_ENGINES-1:0]            buf_free;
   logic [NUM_ENGINES-1:0]            buf_index;
@@ -62,6 +66,34 @@ module tpd
     .rst_sync_n(rst_core_n)
   );
 
+  // RESET PIPELINE
+  // Each engine and the port side (dispatcher and packer) take the synchronized reset through a
+  // register of their own, so that every reset tree starts inside its region. The registers clear
+  // at once with the synchronized reset and release together one edge later, so in_ready and
+  // out_valid still fall right after the synchronizer and can rise only on the edge after every
+  // engine has left reset. Test mode bypasses them like the synchronizer.
+  for (genvar e = 0; e < NUM_ENGINES; e++) begin : gen_engine_reset
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        engine_reset_pipe[e] <= 1'b0;
+      end else begin
+        engine_reset_pipe[e] <= 1'b1;
+      end
+    end
+
+    assign rst_engine_n[e] = test_mode ? rst_core_n : engine_reset_pipe[e];
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      port_reset_pipe <= 1'b0;
+    end else begin
+      port_reset_pipe <= 1'b1;
+    end
+  end
+
+  assign rst_port_n = test_mode ? rst_core_n : port_reset_pipe;
+
   // SCAN
   assign scan_out = 16'd0;
 
@@ -70,7 +102,7 @@ module tpd
     .NUM_ENGINES(NUM_ENGINES)
   ) u_dispatch (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(rst_port_n),
     .in_data(in_data),
     .in_valid(in_valid),
     .in_ready(in_ready),
@@ -94,7 +126,7 @@ module tpd
       .ENGINE_ID(e)
     ) u_engine (
       .clk(clk_core),
-      .rst_n(rst_core_n),
+      .rst_n(rst_engine_n[e]),
       .test_mode(test_mode),
       .scan_en(scan_en),
       .buf_free(buf_free[e]),
@@ -119,7 +151,7 @@ module tpd
     .NUM_ENGINES(NUM_ENGINES)
   ) u_packer (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(rst_port_n),
     .scan_en(scan_en),
     .res_valid(res_valid),
     .res_info(res_info),

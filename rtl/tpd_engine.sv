@@ -32,12 +32,11 @@ module tpd_engine
 
   // ENGINE CLOCK
   logic eng_clk;
-  logic busy;
-  logic frame_waiting;
+  logic clock_enable;
 
   tpd_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(busy | frame_waiting | frame_load | res_valid),
+    .enable(clock_enable),
     .test_enable(scan_en),
     .gclk(eng_clk)
   );
@@ -69,15 +68,15 @@ module tpd_engine
   logic vector_disagree;
 
   tpd_iter_ctrl u_iter_ctrl (
-    .clk(eng_clk),
+    .clk(clk),
+    .eng_clk(eng_clk),
     .rst_n(rst_n),
     .buf_free(buf_free),
     .buf_index(buf_index),
     .frame_load(frame_load),
     .frame_load_index(frame_load_index),
     .frame_load_cfg(frame_load_cfg),
-    .busy(busy),
-    .frame_waiting(frame_waiting),
+    .clock_enable(clock_enable),
     .res_valid(res_valid),
     .res_info(res_info),
     .res_release(res_release),
@@ -318,6 +317,8 @@ module tpd_engine
     .pass_column(pass_column),
     .row_code(row_code),
     .col_code(col_code),
+    .next_vector_valid(search_valid),
+    .next_vector_slot(search_slot),
     .vector_valid(vector_valid),
     .vector_slot(vector_slot),
     .vector_ext(vector_ext),
@@ -333,14 +334,30 @@ module tpd_engine
   );
 
   // RESULT BUFFER
-  // One gate a word, so the words need no load enable.
+  // One gate a word, so the words need no load enable. A word is written a cycle after the packing
+  // so that each gate takes its enable from a register. The last word is written well before
+  // res_valid rises, which waits for the last extrinsic write of the pass.
   logic [31:0] result [32];
   logic [31:0] result_clk;
+  logic [31:0] result_load;            // one-hot word written at the coming edge
+  logic [31:0] result_data;
+
+  always_ff @(posedge eng_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_load <= '0;
+    end else begin
+      result_load <= res_wr_en ? 32'b1 << res_wr_addr : 32'b0;
+    end
+  end
+
+  always_ff @(posedge eng_clk) begin
+    result_data <= res_wr_data;
+  end
 
   for (genvar k = 0; k < 32; k++) begin : g_result
     tpd_clock_gate u_clock_gate (
       .clk(clk),
-      .enable(res_wr_en && res_wr_addr == 5'(k)),
+      .enable(result_load[k]),
       .test_enable(scan_en),
       .gclk(result_clk[k])
     );
@@ -348,7 +365,7 @@ module tpd_engine
     logic [31:0] word_q;
 
     always_ff @(posedge result_clk[k]) begin
-      word_q <= res_wr_data;
+      word_q <= result_data;
     end
 
     assign result[k] = word_q;

@@ -60,17 +60,21 @@ module tpd_fht
   logic signed [Y_WIDTH+2:0] stage2_q [32];
   logic [32*Y_WIDTH-1:0] y_q;
 
+  logic [7:0] slot_write;               // A half into store slot, one-hot
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
       half_b_q <= 1'b0;
       slot_q <= '0;
       code_q <= CODE_RM64;
+      slot_write <= '0;
     end else begin
       valid_q <= in_valid;
       half_b_q <= in_half_b;
       slot_q <= in_slot;
       code_q <= in_code;
+      slot_write <= (in_valid && !in_half_b) ? 8'b1 << in_slot : 8'b0;
     end
   end
 
@@ -129,7 +133,6 @@ module tpd_fht
   // hold multiplexer. Every transform value of a codeword has the parity of the sum of its y,
   // so the low bits are kept once for each block of eight positions.
   logic [3:0] block_parity;
-  logic [7:0] slot_write;
   logic [7:0] slot_clk;
   logic [HALF_WIDTH-2:0] store_f [8][32];
   logic [3:0] store_parity [8];
@@ -148,8 +151,6 @@ module tpd_fht
     logic [HALF_WIDTH-2:0] slot_f [32];
     logic [3:0] slot_parity;
     logic [32*Y_WIDTH-1:0] slot_y;
-
-    assign slot_write[slot] = valid_q & ~half_b_q & (slot_q == 3'(slot));
 
     tpd_clock_gate u_slot_gate (
       .clk(clk),

@@ -2,7 +2,8 @@
 module tpd_iter_ctrl
   import tpd_pkg::*;
 (
-  input  logic clk,
+  input  logic clk,                    // free-running, for the frame queue
+  input  logic eng_clk,
   input  logic rst_n,
 
   // FRAME BUFFERS
@@ -11,8 +12,7 @@ module tpd_iter_ctrl
   input  logic frame_load,
   input  logic frame_load_index,
   input  frame_cfg_t frame_load_cfg,
-  output logic busy,
-  output logic frame_waiting,
+  output logic clock_enable,           // the engine clock runs in the next cycle
 
   // RESULT
   output logic res_valid,
@@ -42,6 +42,9 @@ module tpd_iter_ctrl
 );
 
   // FRAME QUEUE
+  // The queue takes a frame on the free-running clock, so that the engine clock need not run in
+  // the cycle of frame_load and its gate can be enabled from a register.
+  logic busy;
   frame_cfg_t buffer_cfg [2];
   logic [1:0] waiting;
   logic head;                          // older waiting buffer when both wait
@@ -60,7 +63,6 @@ module tpd_iter_ctrl
   assign in_use[1] = waiting[1] | (busy & active_buffer);
   assign buf_free = !(in_use[0] & in_use[1]);
   assign buf_index = in_use[0];
-  assign frame_waiting = waiting != 2'b00;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,7 +119,7 @@ module tpd_iter_ctrl
   assign next_band = next_column ? next_count[3:0] : next_count[6:3];
   assign next_group = next_column ? next_count[6:4] : next_count[2:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge eng_clk or negedge rst_n) begin
     if (!rst_n) begin
       ch_rd_en <= 1'b0;
       ext_rd_en <= 1'b0;
@@ -129,7 +131,7 @@ module tpd_iter_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge eng_clk) begin
     ch_rd_addr <= {next_buffer, next_band, next_group};
     ext_rd_addr <= {1'b0, next_band, next_group};
     read_tile <= next_column ? next_band : {1'b0, next_group};
@@ -151,7 +153,7 @@ module tpd_iter_ctrl
   assign finish = pass_done & pass_column & (last_iteration | stop_early);
   assign next_pass = pass_done & !finish;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge eng_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       active_buffer <= 1'b0;
@@ -174,7 +176,7 @@ module tpd_iter_ctrl
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge eng_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_disagree <= 1'b0;
       row_disagree <= 1'b0;
@@ -198,7 +200,7 @@ module tpd_iter_ctrl
   assign next_col_code = start ? buffer_cfg[start_buffer].col_code : cfg.col_code;
   assign next_half = start ? 3'd0 : half + 3'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge eng_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_column <= 1'b0;
       pass_first <= 1'b1;
@@ -217,7 +219,7 @@ module tpd_iter_ctrl
   assign col_code = cfg.col_code;
 
   // RESULT
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge eng_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
       res_info <= '0;
@@ -230,6 +232,22 @@ module tpd_iter_ctrl
       res_info.row_code <= cfg.row_code;
     end else if (res_release) begin
       res_valid <= 1'b0;
+    end
+  end
+
+  // ENGINE CLOCK ENABLE
+  // Loaded with the next state of the registers that keep the engine running.
+  logic busy_next;
+  logic res_valid_next;
+
+  assign busy_next = start | (busy & !finish);
+  assign res_valid_next = finish | (res_valid & !res_release);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_enable <= 1'b0;
+    end else begin
+      clock_enable <= busy_next | (waiting_next != 2'b00) | res_valid_next;
     end
   end
 

@@ -31,15 +31,20 @@ module tpd_packer
   } pack_state_t;
 
   logic                   data_clk;
-  logic                   gate_enable;
+  logic                   gate_enable_q;
+  logic                   ready_next;
+  logic                   start_next;
 
   logic [NUM_ENGINES-1:0] res_valid_q;
   logic [NUM_ENGINES-1:0] release_wait_q;
+  logic [NUM_ENGINES-1:0] release_wait_n;
   logic [NUM_ENGINES-1:0] release_now;
   logic [NUM_ENGINES-1:0] res_release_q;
 
   pack_state_t            state_q;
+  pack_state_t            state_n;
   logic                   engine_q;
+  logic                   engine_n;
   logic                   engine_ready;
   result_info_t           engine_info;
   logic [31:0]            engine_word;
@@ -77,6 +82,9 @@ module tpd_packer
 
   logic                   push;
   logic                   main_load;
+  logic                   d_valid_n;
+  logic                   out_valid_n;
+  logic                   skid_valid_n;
   logic                   out_valid_q;
   logic                   out_sop_q;
   logic                   out_eop_q;
@@ -106,11 +114,27 @@ module tpd_packer
   endfunction
 
   // DATA CLOCK GATE
-  assign gate_enable = start | (state_q != PACK_IDLE) | d_valid_q | skid_valid_q | out_valid_q;
+  // The enable is a register loaded with the next state of what keeps the data registers busy:
+  // a frame starting or under way, and a word in the capture, skid or output register.
+  if (NUM_ENGINES > 1) begin : gen_ready_next
+    assign ready_next = res_valid[engine_n] & ~release_wait_n[engine_n];
+  end else begin : gen_ready_next_single
+    assign ready_next = res_valid[0] & ~release_wait_n[0];
+  end
+
+  assign start_next = (state_n == PACK_IDLE) & ready_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_enable_q <= 1'b0;
+    end else begin
+      gate_enable_q <= start_next | (state_n != PACK_IDLE) | d_valid_n | skid_valid_n | out_valid_n;
+    end
+  end
 
   tpd_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(gate_enable),
+    .enable(gate_enable_q),
     .test_enable(scan_en),
     .gclk(data_clk)
   );
@@ -118,6 +142,8 @@ module tpd_packer
   // ENGINE STATUS
   // After a release the engine is not offered again until its registered
   // res_valid has been seen low, whatever the engine's own latency.
+  assign release_wait_n = release_now | (release_wait_q & res_valid_q);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid_q <= '0;
@@ -125,7 +151,7 @@ module tpd_packer
       res_release_q <= '0;
     end else begin
       res_valid_q <= res_valid;
-      release_wait_q <= release_now | (release_wait_q & res_valid_q);
+      release_wait_q <= release_wait_n;
       res_release_q <= release_now;
     end
   end
@@ -152,29 +178,36 @@ module tpd_packer
   assign start = (state_q == PACK_IDLE) & engine_ready;
   assign finish = (state_q == PACK_FLUSH) & c_valid_q & c_status_q;
 
+  always_comb begin
+    state_n = state_q;
+    engine_n = engine_q;
+    case (state_q)
+      PACK_IDLE: begin
+        if (start) begin
+          state_n = PACK_READ;
+        end
+      end
+      PACK_READ: begin
+        if (issue_status) begin
+          state_n = PACK_FLUSH;
+        end
+      end
+      default: begin
+        if (finish) begin
+          state_n = PACK_IDLE;
+          engine_n = (NUM_ENGINES > 1) ? ~engine_q : 1'b0;
+        end
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= PACK_IDLE;
       engine_q <= 1'b0;
     end else begin
-      case (state_q)
-        PACK_IDLE: begin
-          if (start) begin
-            state_q <= PACK_READ;
-          end
-        end
-        PACK_READ: begin
-          if (issue_status) begin
-            state_q <= PACK_FLUSH;
-          end
-        end
-        default: begin
-          if (finish) begin
-            state_q <= PACK_IDLE;
-            engine_q <= (NUM_ENGINES > 1) ? ~engine_q : 1'b0;
-          end
-        end
-      endcase
+      state_q <= state_n;
+      engine_q <= engine_n;
     end
   end
 
@@ -260,6 +293,9 @@ module tpd_packer
   // out_ready only selects what the output and skid registers load.
   assign push = d_valid_q & ~skid_valid_q;
   assign main_load = ~out_valid_q | out_ready;
+  assign d_valid_n = c_valid_q | (d_valid_q & ~push);
+  assign out_valid_n = main_load ? skid_valid_q | d_valid_q : out_valid_q;
+  assign skid_valid_n = main_load ? 1'b0 : skid_valid_q | push;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -267,13 +303,9 @@ module tpd_packer
       out_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
-      d_valid_q <= c_valid_q | (d_valid_q & ~push);
-      if (main_load) begin
-        out_valid_q <= skid_valid_q | d_valid_q;
-        skid_valid_q <= 1'b0;
-      end else begin
-        skid_valid_q <= skid_valid_q | push;
-      end
+      d_valid_q <= d_valid_n;
+      out_valid_q <= out_valid_n;
+      skid_valid_q <= skid_valid_n;
     end
   end
 

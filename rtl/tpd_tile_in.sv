@@ -34,15 +34,17 @@ module tpd_tile_in
   logic [3:0] read_tile_1;
   logic [3:0] read_tile_2;
   logic [1:0] read_rotation_1;
-  logic [3:0] pair_select [4];         // one-hot SRAM of pair j
+  logic [15:0] bank_load;              // one-hot slot written at the coming edge
 
   always_ff @(posedge eng_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_1 <= 1'b0;
       read_valid_2 <= 1'b0;
+      bank_load <= '0;
     end else begin
       read_valid_1 <= read_valid;
       read_valid_2 <= read_valid_1;
+      bank_load <= read_valid_1 ? 16'b1 << read_tile_1 : 16'b0;
     end
   end
 
@@ -50,9 +52,6 @@ module tpd_tile_in
     read_tile_1 <= read_tile;
     read_tile_2 <= read_tile_1;
     read_rotation_1 <= read_rotation;
-    for (int j = 0; j < 4; j++) begin
-      pair_select[j] <= 4'b0001 << (2'(j) + read_rotation_1);
-    end
   end
 
   // CAPTURE AT THE MACRO OUTPUTS
@@ -64,42 +63,42 @@ module tpd_tile_in
     ext_capture <= ext_rd_data;
   end
 
-  // PASS SETTINGS
-  // Local copies, one for each pair of the tile. They change only between passes, and the first
-  // sum of a pass comes two cycles after its first read.
-  logic first_q [4];
-  logic [2:0] scale_q [4];
+  // SUM SETTINGS
+  // Copies for every row and pair of the tile, so that each register serves two values. The
+  // first pass zeroes the scale, and the scale only selects shifted extrinsic values, so the
+  // unread extrinsic SRAMs never reach the sum.
+  logic [2:0] scale_q [4][4];          // [row][pair]
+  logic [3:0] pair_select [4][4];      // one-hot SRAM of the pair
 
   always_ff @(posedge eng_clk) begin
-    for (int j = 0; j < 4; j++) begin
-      first_q[j] <= pass_first;
-      scale_q[j] <= pass_scale;
+    for (int r = 0; r < 4; r++) begin
+      for (int j = 0; j < 4; j++) begin
+        scale_q[r][j] <= pass_first ? 3'd0 : pass_scale;
+        pair_select[r][j] <= 4'b0001 << (2'(j) + read_rotation_1);
+      end
     end
   end
 
   // INPUT SUM
   // Pair j of the tile sits in extrinsic SRAM (band + j) mod 4.
-  logic [31:0] ext_pair [4];
   logic [32*8-1:0] tile_y;             // value (r, c) at [8(8r + c) +: 8]
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      ext_pair[j] = '0;
-      for (int k = 0; k < 4; k++) begin
-        ext_pair[j] = ext_pair[j] | ({32{pair_select[j][k]}} & ext_capture[32*k +: 32]);
-      end
-    end
-  end
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       for (int c = 0; c < 8; c++) begin
         logic signed [2:0] channel;
-        logic signed [3:0] extrinsic;
-        logic signed [7:0] product;
+        logic [3:0] extrinsic;
+        logic [2:0] scale;
+        logic [7:0] product;
         channel = {ch_capture[64 + 8*r + c], ch_capture[32 + 8*r + c], ch_capture[8*r + c]};
-        extrinsic = first_q[c/2] ? 4'sd0 : ext_pair[c/2][4*(2*r + c%2) +: 4];
-        product = extrinsic * $signed({1'b0, scale_q[c/2]});
+        extrinsic = '0;
+        for (int k = 0; k < 4; k++) begin
+          extrinsic = extrinsic | ({4{pair_select[r][c/2][k]}} & ext_capture[32*k + 4*(2*r + c%2) +: 4]);
+        end
+        scale = scale_q[r][c/2];
+        product = (scale[0] ? {{4{extrinsic[3]}}, extrinsic} : 8'd0)
+                + (scale[1] ? {{3{extrinsic[3]}}, extrinsic, 1'b0} : 8'd0)
+                + (scale[2] ? {{2{extrinsic[3]}}, extrinsic, 2'b0} : 8'd0);
         tile_y[8*(8*r + c) +: 8] = 8'(4 * channel) + product;
       end
     end
@@ -113,7 +112,7 @@ module tpd_tile_in
   for (genvar k = 0; k < 16; k++) begin : g_bank
     tpd_clock_gate u_clock_gate (
       .clk(clk),
-      .enable(read_valid_2 && read_tile_2 == 4'(k)),
+      .enable(bank_load[k]),
       .test_enable(scan_en),
       .gclk(bank_clk[k])
     );

@@ -13,6 +13,8 @@ module tpd_tile_out
   input  logic [1:0] col_code,
 
   // VECTORS FROM THE EXTRINSIC STAGE
+  input  logic next_vector_valid,      // the vector of the next cycle
+  input  logic [2:0] next_vector_slot,
   input  logic vector_valid,
   input  logic [2:0] vector_slot,
   input  logic [64*4-1:0] vector_ext,  // formed in this cycle, to be registered here
@@ -34,17 +36,17 @@ module tpd_tile_out
   // GROUP COUNT
   // Counts bands in a row pass and column groups in a column pass, by the vectors that arrive.
   logic [3:0] group_count;
+  logic [3:0] next_group_count;
   logic group_end;
 
   assign group_end = vector_valid && (pass_column ? vector_slot == 3'd7 : vector_slot[1:0] == 2'd3);
+  assign next_group_count = pass_done ? 4'd0 : (group_end ? group_count + 4'd1 : group_count);
 
   always_ff @(posedge eng_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_count <= '0;
-    end else if (pass_done) begin
-      group_count <= '0;
-    end else if (group_end) begin
-      group_count <= group_count + 4'd1;
+    end else begin
+      group_count <= next_group_count;
     end
   end
 
@@ -71,7 +73,6 @@ module tpd_tile_out
   // every SRAM, row and nibble column.
   logic [31:0] store_next [16][4];
   logic [31:0] store [16][4];
-  logic load [4][4][2];                // [quarter][row][nibble column]
 
   always_comb begin
     for (int word = 0; word < 16; word++) begin
@@ -90,14 +91,34 @@ module tpd_tile_out
     end
   end
 
-  always_comb begin
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      for (int row = 0; row < 4; row++) begin
-        for (int half = 0; half < 2; half++) begin
-          if (pass_column) begin
-            load[quarter][row][half] = vector_valid && vector_slot == 3'(2*quarter + half);
-          end else begin
-            load[quarter][row][half] = vector_valid && vector_slot[1:0] == 2'(row) && group_count[0] == 1'(quarter / 2);
+  // STORE GATE ENABLES
+  // One register a gate, loaded from the vector of the next cycle. The pass changes long before
+  // the first vector of a pass arrives, so the pass of this cycle is the one of the next.
+  logic load [4][4][4][2];             // [quarter][sram][row][nibble column]
+
+  always_ff @(posedge eng_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        for (int sram = 0; sram < 4; sram++) begin
+          for (int row = 0; row < 4; row++) begin
+            for (int half = 0; half < 2; half++) begin
+              load[quarter][sram][row][half] <= 1'b0;
+            end
+          end
+        end
+      end
+    end else begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        for (int sram = 0; sram < 4; sram++) begin
+          for (int row = 0; row < 4; row++) begin
+            for (int half = 0; half < 2; half++) begin
+              if (pass_column) begin
+                load[quarter][sram][row][half] <= next_vector_valid && next_vector_slot == 3'(2*quarter + half);
+              end else begin
+                load[quarter][sram][row][half] <= next_vector_valid && next_vector_slot[1:0] == 2'(row)
+                                                  && next_group_count[0] == 1'(quarter / 2);
+              end
+            end
           end
         end
       end
@@ -113,7 +134,7 @@ module tpd_tile_out
 
           tpd_clock_gate u_clock_gate (
             .clk(clk),
-            .enable(load[quarter][row][half]),
+            .enable(load[quarter][sram][row][half]),
             .test_enable(scan_en),
             .gclk(gclk)
           );
