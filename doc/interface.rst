@@ -254,8 +254,8 @@ Reset
 ``rst_n`` is sampled by a two-stage synchronizer, so its assertion takes
 effect two to three rising edges of ``clk`` after the pin falls, and its
 release three to four edges after the pin rises, because each engine and
-the port logic are released through a reset register of their own. ``rst_n`` must be held low for at least four cycles of a running
-``clk``. In that time every control register of the block is cleared on a
+the port logic are released through a reset register of their own.
+``rst_n`` must be held low for at least four cycles of a running ``clk``. In that time every control register of the block is cleared on a
 clock edge. Datapath registers keep their contents, which no output shows.
 After the synchronized reset is applied, and until its release has reached
 every register:
