@@ -12,8 +12,8 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SKY130_RTL_FILES := $(subst rtl/ihp/,rtl/sky130/,$(RTL_FILES))
 
-.PHONY: all synth synth-sky130 floorplan pdn place cts grt route final gds image check-floorplan signoff-early \
-	equivalence ci clean FORCE
+.PHONY: all synth synth-sky130 floorplan pdn place cts grt route eco final gds image final-image check-floorplan \
+	check-stage signoff-early equivalence ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -26,9 +26,11 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 image: $(BUILD)/3_place.png
+final-image: $(BUILD)/6_final.png
 
 # CONTENT STAMPS
 # A stage runs again only when the content of its inputs changes. Its stamp lists their checksums and is written
@@ -39,10 +41,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Runs a layout stage: $(1) is the script in flow/tpd, $(2) the database it writes.
+# Runs a layout stage: $(1) is the script in flow/tpd, $(2) the database it writes. Its run time goes into the
+# stage's figures.
 define layout_stage
 	@mkdir -p $(BUILD)/logs
-	BUILD_DIR=$(BUILD) $(PNR) flow/tpd/$(1).tcl > $(BUILD)/logs/$(2).log 2>&1 || (tail -20 $(BUILD)/logs/$(2).log; exit 1)
+	start=$$(date +%s); \
+	BUILD_DIR=$(BUILD) $(PNR) flow/tpd/$(1).tcl > $(BUILD)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/logs/$(2).log; exit 1; }; \
+	echo "run_time_s $$(($$(date +%s) - start))" >> $(BUILD)/reports/$(2).rpt
 	@test -f $(BUILD)/$(2).odb
 endef
 
@@ -108,8 +113,15 @@ $(BUILD)/stamps/5_2_route: $(BUILD)/5_1_grt.odb $(FLOW_COMMON) flow/tpd/detail_r
 $(BUILD)/5_2_route.odb: $(BUILD)/stamps/5_2_route
 	$(call layout_stage,detail_route,5_2_route)
 
+# POST-ROUTE REPAIR
+$(BUILD)/stamps/5_3_eco: $(BUILD)/5_2_route.odb $(FLOW_COMMON) flow/tpd/eco.tcl FORCE
+	$(stamp)
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/stamps/5_3_eco
+	$(call layout_stage,eco,5_3_eco)
+
 # FINAL
-$(BUILD)/stamps/6_final: $(BUILD)/5_2_route.odb $(FLOW_COMMON) flow/tpd/final.tcl FORCE
+$(BUILD)/stamps/6_final: $(BUILD)/5_3_eco.odb $(FLOW_COMMON) flow/tpd/final.tcl FORCE
 	$(stamp)
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/6_final
@@ -141,8 +153,17 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/tpd/image.tcl
 	BUILD_DIR=$(BUILD) IMAGE_DEF=$(BUILD)/3_place.def IMAGE_FILE=$@ IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash flow/tpd/image.tcl > $(BUILD)/logs/3_place_image.log 2>&1
 
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/tpd/image.tcl
+	BUILD_DIR=$(BUILD) IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash flow/tpd/image.tcl > $(BUILD)/logs/6_final_image.log 2>&1
+
 check-floorplan: $(BUILD)/3_place.odb
 	python3 flow/scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(BUILD)/3_place.def
+
+# The last stage that has figures is checked for timing and routing faults that signoff/pending does not list.
+# STAGE names another stage.
+check-stage:
+	python3 flow/scripts/check_stage.py --build $(BUILD) $(if $(STAGE),--stage $(STAGE)) --pending signoff/pending
 
 SIGNOFF_EARLY_DIR ?= build/signoff-early
 signoff-early: $(BUILD)/3_place.odb
@@ -151,7 +172,7 @@ signoff-early: $(BUILD)/3_place.odb
 # EQUIVALENCE
 # The netlist of the last stage database that exists is compared with the RTL in functional mode, with the scan
 # outputs left out. EQUIV_STAGE names another stage.
-LAYOUT_STAGES := 3_place 4_cts 5_1_grt 5_2_route 6_final
+LAYOUT_STAGES := 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 6_final
 EQUIV_STAGE ?= $(lastword 3_place $(basename $(notdir $(wildcard $(LAYOUT_STAGES:%=$(BUILD)/%.odb)))))
 EQUIV_DIR := $(BUILD)/equivalence
 

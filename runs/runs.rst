@@ -58,3 +58,12 @@ Runs
      - 1,913 edges
      - not run
      - 226,698
+   * - 006
+     - working tree
+     - final and GDS
+     - +0.065
+     - 0
+     - +0.079 (fast)
+     - 1 edge
+     - 0
+     - 235,703

@@ -34,7 +34,8 @@ step signoff-function signoff run signoff/tpd.toml --only lock,design,bench,cove
 step group-loop bash scripts/check_loop.sh
 
 # LAYOUT
-step flow make place NUM_THREADS=8
+step flow make gds NUM_THREADS=8
+step stage-check make check-stage
 step floorplan-check make check-floorplan
 step signoff-early make signoff-early
 step equivalence make equivalence

@@ -1,5 +1,7 @@
 include = "signoff/tpd.limits.toml"
 design = "design.json"
+# Tool time-outs scaled for about 230,000 placed cells
+patience = 3
 
 [files]
 synth = "build/tpd/1_synth.v"
@@ -47,3 +49,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "with test_mode high the synchronizer is bypassed and the tester holds rst_n high during shift"
+
+# DECKS
+# The extra rules run on one core and take over an hour on a die of this size; a release run leaves them out too.
+[decks]
+extra_rules = false

@@ -57,7 +57,7 @@ proc report_figures {stage {timing 0}} {
         set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
-        } elseif {![$master isFiller]} {
+        } elseif {![$master isFiller] && ![regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
             set cell_area [expr {$cell_area + $area}]
             incr cells
         }
@@ -80,6 +80,28 @@ proc report_figures {stage {timing 0}} {
             lappend lines [format "hold_wns_%s_ns %.3f" $corner [sta::worst_slack -min -corner $corner]]
             lappend lines [format "hold_tns_%s_ns %.3f" $corner [sta::total_negative_slack -min -corner $corner]]
         }
+
+        # UNCONSTRAINED ENDPOINTS
+        # The timer lists endpoints that a set_max_delay alone bounds (the reset pin's) as unconstrained. Only
+        # those without any timed path count.
+        sta::with_output_to_variable text {
+            check_setup -verbose -unconstrained_endpoints
+        }
+        set unconstrained 0
+        foreach line [split $text \n] {
+            if {![regexp {^\s+(\S+)$} $line -> name]} {
+                continue
+            }
+            set pins [get_pins -quiet $name]
+            if {[llength $pins] == 0 || [llength [find_timing_paths -to $pins -path_delay max]] == 0} {
+                incr unconstrained
+                append text "no timed path: $name\n"
+            }
+        }
+        lappend lines "unconstrained_endpoints $unconstrained"
+        set file [open $::build_dir/reports/$stage.setup.rpt w]
+        puts $file $text
+        close $file
     }
     set file [open $report w]
     puts $file [join $lines \n]
@@ -271,4 +293,18 @@ proc extract_stage {stage} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $::build_dir/$stage.spef
     read_spef $::build_dir/$stage.spef
+}
+
+# Signal nets with two pins or more and no wires
+proc count_unrouted {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
 }

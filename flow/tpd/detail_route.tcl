@@ -14,7 +14,8 @@ check_placement
 # DETAILED ROUTE
 detailed_route -output_drc $build_dir/reports/5_2_route.drc.rpt -bottom_routing_layer Metal1 \
     -top_routing_layer Metal5 -verbose 1 {*}$route_options
-check_antennas -report_file $build_dir/reports/5_2_route.antenna.rpt
+set antenna_count [check_antennas -report_file $build_dir/reports/5_2_route.antenna.rpt]
+set unrouted [count_unrouted]
 
 # The database is saved before extraction, which drops the router's patches.
 save_stage 5_2_route
@@ -22,7 +23,10 @@ save_stage 5_2_route
 # REPORTS
 extract_stage 5_2_route
 report_figures 5_2_route 1
-append_figures 5_2_route [list "drc_markers [count_markers $build_dir/reports/5_2_route.drc.rpt]"]
+append_figures 5_2_route [list \
+    "drc_markers [count_markers $build_dir/reports/5_2_route.drc.rpt]" \
+    "unrouted_nets $unrouted" \
+    "antenna_violations $antenna_count"]
 report_clock_tree 5_2_route
 report_worst_paths 5_2_route
 report_sram_hold 5_2_route

@@ -1,11 +1,12 @@
 source flow/tpd/setup.tcl
 set clock_tree_built 1
-load_stage $build_dir/5_2_route.odb
+load_stage $build_dir/5_3_eco.odb
 
 # CHECKS
-# The violations are those that detailed routing left.
+# The violations are those that the last detailed routing, in the repair stage, left.
 check_placement
 set antenna_count [check_antennas -report_file $build_dir/reports/6_final.antenna.rpt]
+set unrouted [count_unrouted]
 
 # OUTPUTS
 save_stage 6_final
@@ -16,7 +17,8 @@ write_sdc $build_dir/6_final.sdc
 extract_stage 6_final
 report_figures 6_final 1
 append_figures 6_final [list \
-    "drc_markers [count_markers $build_dir/reports/5_2_route.drc.rpt]" \
+    "drc_markers [count_markers $build_dir/reports/5_3_eco.drc.rpt]" \
+    "unrouted_nets $unrouted" \
     "antenna_violations $antenna_count"]
 report_clock_tree 6_final
 report_worst_paths 6_final

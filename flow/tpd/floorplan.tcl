@@ -4,9 +4,11 @@ set block [ord::get_db_block]
 
 # OUTLINE
 # The core holds the cells with every flop already counted as a scan flop, and the SRAMs, at 62%. The die is 3:2
-# and the core sits at least 20 um inside it, by whole site widths across and whole rows up.
+# and the core sits at least 20 um inside it, by whole site widths across and whole rows up. The SRAM columns
+# stand on the core's west and east edges, and the wires that run up past their outer ends overflowed a margin
+# of 20 um at their lowest corners, so the margin is 30 um across.
 set utilization 0.62
-set core_margin {20.16 22.68}
+set core_margin {30.24 22.68}
 set outline_args [list $build_dir/1_synth.v --scan-flop $scan_flop --no-scan {u_reset_sync.*} \
     --utilization $utilization --aspect 1.5 --margin {*}$core_margin --site 0.48 3.78]
 foreach lef $lef_files {
@@ -33,9 +35,9 @@ make_tracks TopMetal1
 # SRAM COLUMNS
 # Each engine's seven SRAMs stand in one column, engine 0 at the west edge of the core and engine 1 mirrored at the
 # east edge, stacked from the north edge. Their pins lie on the bottom edge of the view, so R0 and MY both face them
-# south, into a channel of at least 80 um that holds the read capture flops and the write registers. The channel
-# SRAMs are lowest, nearest the dispatcher.
-set channel_height 80.0
+# south, into a channel that holds the read capture flops and the write registers. The channel SRAMs are lowest,
+# nearest the dispatcher. Channels of 80 um overflowed at their open ends in global routing, so they are 100 um.
+set channel_height 100.0
 set column_order {u_ext_sram0 u_ext_sram1 u_ext_sram2 u_ext_sram3 u_ch_sram0 u_ch_sram1 u_ch_sram2}
 set column_orient {0 R0 1 MY}
 
@@ -81,6 +83,34 @@ set column_bottom [expr {$top_y - [llength $column_order] * $column_pitch + $sra
 # No cell within 10 um of an SRAM: the rows are cut around each one.
 set macro_halo 10.0
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# CHANNEL BLOCKAGES
+# The placer filled the channels with engine logic, whose nets all leave by the channel's open end and overflowed
+# there. Soft blockages keep global placement out of each channel but for a strip along the SRAM's pins, which
+# holds the capture flops and the write registers, and out of a strip beside each column's open side, so that
+# the wires that turn out of the channels find room. The strip reaches a channel height below the column, where
+# the wires up the column's side turn in. Legalization and repair may still use them. Partial blockages (a
+# density cap) are not used, since legalization took them as hard and moved cells by up to 600 um.
+set pin_strip 24.0
+set mouth_width 50.0
+foreach inst $srams {
+    set box [$inst getBBox]
+    set llx [microns [$box xMin]]
+    set urx [microns [$box xMax]]
+    set bottom [microns [$box yMin]]
+    set below [expr {$bottom - $column_pitch + $sram_height}]
+    if {$below < $column_bottom + 1.0} {
+        continue
+    }
+    create_blockage -region [list $llx [expr {$below + $macro_halo}] $urx \
+        [expr {$bottom - $macro_halo - $pin_strip}]] -soft
+}
+set column_top [expr {$top_y + $sram_height + $macro_halo}]
+set column_low [expr {$top_y - ([llength $column_order] - 1) * $column_pitch - $channel_height}]
+set west_edge [expr {$core_llx + $sram_width + $macro_halo}]
+set east_edge [expr {[dict get $column_x 1] - $macro_halo}]
+create_blockage -region [list $west_edge $column_low [expr {$west_edge + $mouth_width}] $column_top] -soft
+create_blockage -region [list [expr {$east_edge - $mouth_width}] $column_low $east_edge $column_top] -soft
 
 # STREAM PINS
 # The south pins follow the demodulator's bus in the frozen order of pins_south.txt, west to east, centred on the

@@ -19,14 +19,16 @@ report_figures 5_1_grt_first 1
 
 # REPAIR
 # One round on the global routes, with the SRAM hold margin, after which only the nets of changed cells are
-# routed again. Cells are never sized down, since a cell sized down for the slack of its first route missed by
+# routed again. Setup and hold keep route_setup_margin and route_hold_margin in hand for the detailed routes. Cells are never sized down, since a cell sized down for the slack of its first route missed by
 # over a nanosecond once its net was routed again round a crowded area. A second round lost as much as the first
 # gained.
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_size_down
+set route_setup_margin 0.05
+set route_hold_margin 0.03
+repair_timing -setup -skip_size_down -setup_margin $route_setup_margin
 set_clock_uncertainty -hold $sram_hold_uncertainty [sram_clock_pins]
-repair_timing -hold -skip_size_down
+repair_timing -hold -skip_size_down -hold_margin $route_hold_margin
 unset_clock_uncertainty -hold [sram_clock_pins]
 read_constraints
 keep_group_to south_band {^(u_dispatch|u_packer)\.}
