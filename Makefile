@@ -13,7 +13,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SKY130_RTL_FILES := $(subst rtl/ihp/,rtl/sky130/,$(RTL_FILES))
 
 .PHONY: all synth synth-sky130 floorplan pdn place cts grt route eco final gds image final-image check-floorplan \
-	check-stage signoff-early equivalence ci clean FORCE
+	check-stage signoff-early equivalence ci layout-picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -201,3 +201,9 @@ port-check-sky130:
 
 port-check-ihp: $(BUILD)/3_place.odb $(BUILD)/sky130/tpd.v
 	python3 scripts/port_check_ihp.py --build $(BUILD)
+
+# PICTURE FOR THE README
+# runs/layout.png is this target's output, drawn from the final DEF at 5 um a pixel.
+layout-picture: $(BUILD)/6_final.odb flow/tpd/image.tcl
+	BUILD_DIR=$(BUILD) IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=runs/layout.png IMAGE_RESOLUTION=5 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash flow/tpd/image.tcl > $(BUILD)/logs/layout_picture.log 2>&1

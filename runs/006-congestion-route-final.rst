@@ -1,8 +1,9 @@
 Run 006: channel blockages, post-route repair and first GDS
 =============================================================
 
-Flow of this run on the working-tree RTL with the per-engine reset stage and
-the registered clock-gate enables, ``make gds final-image``, 8 threads.
+RTL of commit cdce043 (per-engine reset registers, clock-gate enables from
+registers) with the flow as committed in b9ba077, ``make gds final-image``,
+8 threads.
 
 Global route of run 005 overflowed beside the SRAM columns. The congestion
 report put nearly all of the overflow in horizontal edges at the open end of

@@ -1,0 +1,101 @@
+Verification
+============
+
+The block is verified at its ports against a bit-exact reference model
+written from the interface specification. The model (``model/tpd_model.py``)
+decodes frames and follows the stream rules, and ``model/gen_cases.py``
+writes the input streams and expected outputs of every testbench run into
+``tests/cases``. The testbench (``tb/tpd_tb.sv``) was written from the
+specification by someone other than the RTL's author. It drives each case,
+compares every output word and its flags in order, and checks the handshake
+and reset rules.
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``workload``
+     - 13 frames at full input rate, four iterations, early stop off.
+       Prints ``FIGURE frame_cycles`` (mean cycles between accepted frames
+       from the fourth frame on) and gives the activity for power.
+   * - ``codes``
+     - All nine code pairs three times, 1 to 4 iterations, every fallback
+       value, scales 4 to 7, frames near each pair's decoding threshold,
+       frames of equal magnitudes. Input gaps and output stalls.
+   * - ``early_stop``
+     - Frames whose stop iteration rests on a few disagreements, on both
+       engines.
+   * - ``config_queue``
+     - A configuration packet between a queued frame and the next frame
+       (design review R3).
+   * - ``backpressure``
+     - Heavy output stalls and input gaps.
+   * - ``malformed``
+     - Early and missing ``in_eop``, ``in_sop`` inside a packet, ``in_cfg``
+       changing inside a packet, beats outside a packet, a configuration
+       with code 3, configurations of one and three beats.
+   * - ``reset_input``, ``reset_decode``, ``reset_output``
+     - Reset in the middle of a frame's input (the rest of the frame follows
+       without ``in_sop``, design review S1), while both engines decode, and
+       while the output is held. Each offers a beat in the first cycle after
+       the reset ends.
+   * - ``idle``
+     - A frame in the first cycle after reset and after long idle gaps, into
+       a gated engine (design review R2).
+   * - ``test_mode``
+     - The reset bypass with ``test_mode`` high (design review M4).
+   * - ``random``
+     - A seeded mix of configurations, bad packets, gaps and a reset.
+
+Every run drives its inputs an eighth of a period after the rising edge
+and checks that the stream outputs do not change between edges, which a
+design clocked on the wrong edge would break. The twelve runs take about
+3 s together in Verilator.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Script
+     - What it checks
+   * - ``scripts/check_loop.sh``
+     - Group loop of every group of both passes, both engines, every code
+       pair, against 40 cycles. Fails with ``+loop_limit=20``.
+   * - ``tools/check_xprop.sh``
+     - Four-state simulation: no control output is unknown after reset.
+       Fails with ``--early``, which checks before the reset has acted.
+   * - ``scripts/port_check_sky130.sh``
+     - The sky130 netlist of the same RTL against the twelve runs.
+   * - ``scripts/port_check_ihp.py``
+     - No sky130 cell, macro or constraint in the IHP database, and one IHP
+       counterpart for every sky130 memory, clock gate and root buffer.
+   * - ``flow/scripts/check_floorplan.py``
+     - Utilization, macro columns and orientation, keep-outs, pin sides,
+       routing layers and scan chains of the placed design.
+   * - ``flow/scripts/check_stage.py``
+     - Unconstrained endpoints, slack, overflow, router violations and
+       unrouted nets of the last layout stage, against the pending list.
+
+Each was seen to fail on a bad input.
+
+Known limits
+------------
+
+- The decoder corrects errors, so an extrinsic fault rarely reaches the
+  decoded bits of a clean frame. The cases therefore sit near each code
+  pair's decoding threshold, where the model's exact outputs depend on every
+  extrinsic value.
+- Mutants of clock-gate enables held at 1 only cost power and change no
+  port. No functional test can catch them.
+- The sky130 netlist needs flip-flop primitives rewritten for Verilator,
+  which otherwise passes data through several flops on one edge. The port
+  check writes that copy under ``build/`` at run time.
+- Scan shift through the stitched chains is not simulated yet.
