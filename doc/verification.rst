@@ -48,7 +48,10 @@ Testbench runs
      - A frame in the first cycle after reset and after long idle gaps, into
        a gated engine (design review R2).
    * - ``test_mode``
-     - The reset bypass with ``test_mode`` high (design review M4).
+     - The reset bypass with ``test_mode`` high (design review M4), and two
+       frames decoded in test mode, whose packet lengths and status words
+       are defined while their data words are not (the SRAM enables are
+       held low).
    * - ``random``
      - A seeded mix of configurations, bad packets, gaps and a reset.
 
@@ -93,8 +96,12 @@ Known limits
   decoded bits of a clean frame. The cases therefore sit near each code
   pair's decoding threshold, where the model's exact outputs depend on every
   extrinsic value.
-- Mutants of clock-gate enables held at 1 only cost power and change no
-  port. No functional test can catch them.
+- Four control mutants survive, and none changes a port within the
+  specification: a packer read-valid register without reset (always
+  cleared by the four-cycle reset), a row-pass store load enable held at 1
+  (extra loads of words that are reloaded before their write), extra
+  extrinsic reads in the first pass (their data is scaled by 0), and an
+  engine clock-gate enable held at 1 (power only).
 - The sky130 netlist needs flip-flop primitives rewritten for Verilator,
   which otherwise passes data through several flops on one edge. The port
   check writes that copy under ``build/`` at run time.

@@ -18,12 +18,14 @@ COMMAND_BEAT = 0x0
 COMMAND_IDLE = 0x1
 COMMAND_RESET = 0x2
 COMMAND_RESET_HELD = 0x3
+COMMAND_DRAIN = 0x4
 COMMAND_END = 0xF
 
 # OUTPUT COMMANDS
 
 EXPECT_WORD = 0x0
 EXPECT_RESET = 0x1
+EXPECT_FLAGS = 0x2      # out_data open, only out_sop, out_eop and out_status compared
 EXPECT_END = 0xF
 
 # CHANNEL
@@ -150,12 +152,18 @@ class Case:
     def idle(self, cycles):
         self.in_words.append(COMMAND_IDLE << 28 | cycles)
 
+    def drain(self):
+        self.in_words.append(COMMAND_DRAIN << 28)
+
+    # The testbench lowers test_mode at the first reset command of a test-mode run.
     def reset(self, wait):
         self.in_words.append(COMMAND_RESET << 28 | wait)
+        self.model.test_mode = False
         self.model.reset()
 
     def reset_held(self, valid_cycles):
         self.in_words.append(COMMAND_RESET_HELD << 28 | valid_cycles)
+        self.model.test_mode = False
         self.model.reset()
 
     # Files
@@ -169,8 +177,9 @@ class Case:
             if entry is model.RESET_BOUNDARY:
                 lines.append(f"{EXPECT_RESET << 36:010x}")
             else:
-                word = EXPECT_WORD << 36 | int(entry.status) << 34 | int(entry.sop) << 33 | int(entry.eop) << 32
-                lines.append(f"{word | entry.data:010x}")
+                command = EXPECT_FLAGS if entry.data is None else EXPECT_WORD
+                word = command << 36 | int(entry.status) << 34 | int(entry.sop) << 33 | int(entry.eop) << 32
+                lines.append(f"{word | (entry.data or 0):010x}")
         return lines + [f"{EXPECT_END << 36:010x}"]
 
     def write(self, folder):
@@ -187,6 +196,10 @@ class Case:
             raise RuntimeError(f"{self.name}: {len(self.sent)} whole frames sent, {len(self.model.frames)} decoded")
         lines = []
         for sent, record in zip(self.sent, self.model.frames):
+            if record.result is None:
+                lines.append(f"  seq {record.seq:2d} engine {record.engine} {record.config.describe()} "
+                             f"{sent.noise}: decoded in test mode")
+                continue
             channel_errors = sum(int(value < 0) != bit
                                  for channel_row, row in zip(sent.channel, sent.encoded)
                                  for value, bit in zip(channel_row, row))
@@ -426,11 +439,16 @@ def case_idle(case):
 def case_test_mode(case):
     # Run with +test_mode=1. The testbench starts with test_mode high, asserts
     # rst_n and checks that in_ready and out_valid are low while rst_n is low,
-    # releases it and checks that both beats of the configuration packet are
-    # accepted. At the reset command it lowers test_mode and only then asserts
-    # rst_n, so this reset goes through the synchronizer. The frame after it
-    # decodes under the reset configuration.
-    case.config(FrameConfig(CODE_H8, CODE_H8, iterations=1, early_stop=True, beta=7, scales=(7,) * 8))
+    # releases it and checks that the packets are accepted. With the SRAMs off
+    # only the packet lengths and the status words of the two frames are known,
+    # so early stop stays off. At the reset command the testbench lowers
+    # test_mode and only then asserts rst_n, so this reset goes through the
+    # synchronizer. The frame after it decodes under the reset configuration.
+    case.model.test_mode = True
+    case.config(FrameConfig(CODE_H8, CODE_RM32, iterations=2, early_stop=False, beta=7, scales=(7,) * 8))
+    case.frame()
+    case.frame()
+    case.drain()
     case.reset(4)
     case.frame()
 

@@ -277,10 +277,10 @@ def packet_words(row_code, col_code):
     return (info_bit_count(row_code) * info_bit_count(col_code) + 31) // 32
 
 
-def status_word(seq, cfg, result, engine):
+def status_word(seq, cfg, iterations, early_stopped, engine):
     word = seq & 0xFFFF
     word |= (cfg.row_code << 16) | (cfg.col_code << 18)
-    word |= (result.iterations << 20) | (int(result.early_stopped) << 23)
+    word |= (iterations << 20) | (int(early_stopped) << 23)
     word |= engine << 24
     return word
 
@@ -289,7 +289,7 @@ def status_word(seq, cfg, result, engine):
 
 @dataclass(frozen=True)
 class OutputWord:
-    data: int
+    data: int               # None where the specification leaves the value open
     sop: bool
     eop: bool
     status: bool
@@ -313,7 +313,7 @@ class FrameRecord:
     seq: int
     engine: int
     config: FrameConfig
-    result: DecodeResult
+    result: DecodeResult    # None for a frame decoded in test mode
 
 
 class TpdStream:
@@ -321,6 +321,7 @@ class TpdStream:
 
     def __init__(self, num_engines=2):
         self.num_engines = num_engines
+        self.test_mode = False
         self.output = []    # OutputWord or RESET_BOUNDARY
         self.frames = []    # FrameRecord of every frame decoded, over all resets
         self.clear()
@@ -361,14 +362,22 @@ class TpdStream:
             return
 
         cfg = packet.config
-        channel = channel_from_beats(packet.beats)
-        result = decode_frame(cfg, channel)
         seq = self.frame_count % 65536
         engine = self.frame_count % self.num_engines
         self.frame_count += 1
-        self.frames.append(FrameRecord(seq, engine, cfg, result))
 
-        words = bit_words(result.bits)
+        # With test_mode high the SRAM enables are held low, so the decoded bits are open, and
+        # so is the iteration count where early stop could end the decoding.
+        if self.test_mode:
+            self.frames.append(FrameRecord(seq, engine, cfg, None))
+            words = [None] * packet_words(cfg.row_code, cfg.col_code)
+            status = None if cfg.early_stop else status_word(seq, cfg, cfg.iterations, False, engine)
+        else:
+            result = decode_frame(cfg, channel_from_beats(packet.beats))
+            self.frames.append(FrameRecord(seq, engine, cfg, result))
+            words = bit_words(result.bits)
+            status = status_word(seq, cfg, result.iterations, result.early_stopped, engine)
+
         for n, data in enumerate(words):
             self.output.append(OutputWord(data, sop=n == 0, eop=n == len(words) - 1, status=False))
-        self.output.append(OutputWord(status_word(seq, cfg, result, engine), sop=True, eop=True, status=True))
+        self.output.append(OutputWord(status, sop=True, eop=True, status=True))

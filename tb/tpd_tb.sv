@@ -20,6 +20,7 @@ module tpd_tb;
   localparam logic [3:0] CMD_END = 4'hF;
   localparam logic [3:0] EXP_WORD = 4'h0;
   localparam logic [3:0] EXP_BOUNDARY = 4'h1;
+  localparam logic [3:0] EXP_FLAGS = 4'h2;    // out_data not compared
 
   // DUT
   logic clk = 1'b0;
@@ -144,7 +145,7 @@ module tpd_tb;
     int index = start;
     int seen = 0;
     while (seen < count) begin
-      if (index >= OUT_DEPTH || expected_words[index][39:36] != EXP_WORD) return -1;
+      if (index >= OUT_DEPTH || !(expected_words[index][39:36] inside {EXP_WORD, EXP_FLAGS})) return -1;
       if (expected_words[index][34]) seen++;
       index++;
     end
@@ -167,7 +168,7 @@ module tpd_tb;
     out_end = -1;
     for (int i = 0; i < OUT_DEPTH; i++) begin
       case (expected_words[i][39:36])
-        EXP_WORD: ;
+        EXP_WORD, EXP_FLAGS: ;
         EXP_BOUNDARY: boundary.push_back(i);
         CMD_END: begin
           out_end = i;
@@ -259,7 +260,7 @@ module tpd_tb;
                      early[36], early[35], word_text(early[34:0]), late[36], late[35], word_text(late[34:0])));
     if (reset_acted) begin
       if ($isunknown(in_ready) || $isunknown(out_valid)) fail("in_ready or out_valid is unknown");
-      if (out_valid && $isunknown(seen_word)) fail("out_data or its flags unknown while out_valid is high");
+      if (out_valid && $isunknown(seen_word[34:32])) fail("out_sop, out_eop or out_status unknown while out_valid is high");
     end
 
     // reset applied
@@ -310,7 +311,11 @@ module tpd_tb;
       fail($sformatf("word %s received beyond the words expected before reset %0d", word_text(seen_word), reset_count + 1));
     if (expected[39:36] == CMD_END)
       fail($sformatf("unexpected word %s after every expected word", word_text(seen_word)));
-    if (seen_word !== expected[34:0])
+    if (expected[39:36] == EXP_FLAGS) begin
+      if (seen_word[34:32] !== expected[34:32])
+        fail($sformatf("flag mismatch at expected word %0d: got %s, expected sop %0d eop %0d status %0d", next_expected,
+                       word_text(seen_word), expected[33], expected[32], expected[34]));
+    end else if (seen_word !== expected[34:0])
       fail($sformatf("mismatch at expected word %0d: got %s, expected %s", next_expected, word_text(seen_word), word_text(expected[34:0])));
     next_expected++;
     words_received++;
