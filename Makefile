@@ -13,7 +13,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SKY130_RTL_FILES := $(subst rtl/ihp/,rtl/sky130/,$(RTL_FILES))
 
 .PHONY: all synth synth-sky130 floorplan pdn place cts grt route eco final gds image final-image check-floorplan \
-	check-stage signoff-early equivalence ci layout-picture clean FORCE
+	check-stage signoff-early equivalence ci layout-picture signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -207,3 +207,16 @@ port-check-ihp: $(BUILD)/3_place.odb $(BUILD)/sky130/tpd.v
 layout-picture: $(BUILD)/6_final.odb flow/tpd/image.tcl
 	BUILD_DIR=$(BUILD) IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=runs/layout.png IMAGE_RESOLUTION=5 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash flow/tpd/image.tcl > $(BUILD)/logs/layout_picture.log 2>&1
+
+# SIGN-OFF
+# The whole block from its sources to the GDS, the sign-off command and the project's own checks. It runs outside
+# CI; signoff/pending lists what it still finds open.
+.PHONY: signoff
+signoff: $(BUILD)/6_final.gds
+	signoff run signoff/tpd.toml -j 4 --out build/signoff/tpd
+	bash scripts/check_loop.sh
+	bash tools/check_xprop.sh
+	python3 flow/scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(BUILD)/3_place.def
+	python3 flow/scripts/check_stage.py --build $(BUILD) --pending signoff/pending
+	bash scripts/port_check_sky130.sh $(BUILD)
+	python3 scripts/port_check_ihp.py --build $(BUILD)

@@ -80,7 +80,18 @@ puts "SRAM clocks: [llength $taps] taps"
 # else the nearest earlier one. A buffer that comes out late moves to an earlier tap, by what it missed.
 set tap_delay 0.15
 set tap_window 0.3
+set tap_fanout 8
 set sram_buffers {}
+
+proc net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} {
         continue
@@ -101,6 +112,10 @@ for {set round 1} {$round <= 4} {incr round} {
         foreach tap $taps {
             lassign $tap net arrival x y
             if {$arrival > $latest} {
+                continue
+            }
+            # A tap whose driver already has the library's fanout limit takes no further buffer.
+            if {$net ne [[$buffer findITerm A] getNet] && [net_loads $net] >= $tap_fanout} {
                 continue
             }
             set rank [expr {($arrival < $latest - $tap_window ? 1e9 : 0) + abs($x - $pin_x) + abs($y - $pin_y)}]
