@@ -1,6 +1,10 @@
 Runs
 ====
 
+WNS and TNS are setup at the slow corner, hold WNS the worst of both
+corners, from the flow's own reports unless marked as sign-off's. Cells
+are synthesized cells for runs 001 and 003 and placed cells after that.
+
 .. list-table::
    :header-rows: 1
 
@@ -59,7 +63,7 @@ Runs
      - not run
      - 226,698
    * - 006
-     - working tree
+     - b9ba077
      - final and GDS
      - +0.065
      - 0
@@ -67,3 +71,21 @@ Runs
      - 1 edge
      - 0
      - 235,703
+   * - 007
+     - 9a5ef32
+     - sign-off, killed by the memory limit
+     - -0.170 (sign-off)
+     - n/a
+     - +0.079 (fast, flow)
+     - 1 edge
+     - 0
+     - 235,703
+   * - 008
+     - 8a3847e
+     - sign-off by groups
+     - -0.055 (sign-off)
+     - -0.085
+     - passed (sign-off)
+     - 1 edge
+     - 0 (router)
+     - 235,258
