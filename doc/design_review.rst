@@ -59,8 +59,8 @@ Serious findings
      - Macro clock pins are early leaves of the tree by 0.5 ns or more at the
        slow corner. Hold margin is kept in the flow, with delay cells in the
        channels where skew cannot give it.
-     - Post-tree timing run, hold at the SRAM inputs at slow and fast
-       (open until the clock tree is built)
+     - Clock tree and routed runs in ``runs/`` (005 to 008): SRAM input
+       hold met at slow and fast, macro clocks 0.67 ns early
    * - R6
      - A synthesis of 160,000 cells passes the locked ceiling of 230,000 but
        does not fit the machine's sign-off capacity of about 150,000 cells.
@@ -90,18 +90,20 @@ Minor findings
        to 3.2 ns against 3.0 ns.
      - Clock pin at mid-height of the west edge, one gating level, a designed
        tree.
-     - Insertion delay measured at slow after the tree (open until then)
+     - Insertion delay at slow in the routed runs (2.71 ns mean, 2.78 ns
+       latest, run 008)
    * - M2
      - Metal5 straps run parallel to the Metal1 rails and never join them.
        The 3% budget is 32 mV at 1.08 V.
      - Metal1 rails join TopMetal1 vertical straps, which are the supply
        pins. Metal5 is used only as a macro grid over the SRAM columns.
-     - Sign-off ``grid`` and ``ir`` (open until routing)
+     - Sign-off ``grid`` and ``ir`` (0.12%, run 008)
    * - M3
      - The read path leaves about 0.35 ns for wire and skew after the scan
        flop's setup, not 0.72 ns.
      - Capture flops sit at the DOUT pins. The early macro clock also helps.
-     - Placement timing record in ``runs/``
+     - Sign-off ``slack`` on the routed block (run 008): the read capture
+       paths meet
    * - M4
      - With ``test_mode`` high the raw reset reaches every flop, and a chain
        stitched by location can end on the synchronizer's first stage.
