@@ -242,6 +242,17 @@ because the swap adds 14.5 um2 a flop after the floorplan::
 
     core area = (synthesized cell area + 14.5 um2 x flops + 14 x 96,267 um2) / 0.62
 
+With the frozen RTL (commit cdce043) this gives a core of 3511.68 x
+2336.04 um (8.20 mm2) at 62.1% and a die of 3572.16 x 2381.40 um, with the
+core 30.24 um inside the die on the west and east and 22.68 um on the south
+and north. The outline and the south pin order are frozen with it.
+
+The channels under the SRAMs are 100 um, and soft placement blockages keep
+engine logic out of them except a 24 um strip along the SRAM pins (capture
+flops and write registers) and a 50 um strip beside each column. Logic
+placed deeper in a channel had to route all its nets out through the
+channel's mouth, which overflowed at global route (run 006).
+
 Power grid
 ----------
 
