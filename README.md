@@ -62,7 +62,7 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
   extrinsic SRAM write pins of a group's first write (run 008). The flow
   times with nominal extracted capacitance and sign-off with 1.12 times it,
   so the flow's repair stops short.
-- LVS: LVS_RESULT
+- LVS on the routed GDS (run 008) had not finished when this was written.
 - `rtl` (final netlist against the RTL) was not run in this session; the
   flow's own equivalence check proves the final netlist equal to the RTL
   in CI.
