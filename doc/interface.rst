@@ -123,14 +123,14 @@ Rows use the row code and columns the column code. Each code is a first-order
 Reed-Muller code. A row or column of 64 values holds one, two or eight
 codewords.
 
-====  =================  =====================  ===========  ==============================
-Code  Name               Codewords in 64 values  Info bits K  Information positions
-====  =================  =====================  ===========  ==============================
-0     RM(64,7)           1 (positions 0-63)     7            0, 1, 2, 4, 8, 16, 32
-1     RM(32,6), twice    2 (0-31, 32-63)        12           0, 1, 2, 4, 8, 16, and the same + 32
-2     (8,4) ext. Hamming 8 (8k to 8k+7)         32           8k, 8k+1, 8k+2, 8k+4, k = 0 to 7
+====  ====================  ======================  ===========  =====================================
+Code  Name                  Codewords in 64 values  Info bits K  Information positions
+====  ====================  ======================  ===========  =====================================
+0     RM(64,7)              1 (positions 0-63)      7            0, 1, 2, 4, 8, 16, 32
+1     RM(32,6), twice       2 (0-31, 32-63)         12           0, 1, 2, 4, 8, 16, and the same + 32
+2     (8,4) ext. Hamming    8 (8k to 8k+7)          32           8k, 8k+1, 8k+2, 8k+4, k = 0 to 7
 3     reserved
-====  =================  =====================  ===========  ==============================
+====  ====================  ======================  ===========  =====================================
 
 In a codeword of length ``n = 2^m`` the bit at local position ``x`` is
 ``a0 xor parity(a and x)`` for a constant bit ``a0`` and an m-bit vector
