@@ -33,6 +33,11 @@ lead 0.67 ns, no router violation, antenna violation or unrouted net,
    PASS  gatesim      24 of 24 items passed
    PASS  bench        15 of 15 items passed
    PASS  goals        1 of 1 items passed (bench_frame_cycles=563)
+   PASS  drc          3 of 3 items passed, 1899 s
+         note: the kit's extra rules were not run: decks.extra_rules is
+         false in a design of over 10,000 cells
+         note: density was not checked
+   PASS  lvs          10 of 10 items passed, 3092 s
 
 .. list-table::
    :header-rows: 1
@@ -62,6 +67,10 @@ flow still times these with nominal wire capacitance, so its repair sees
 +0.219 ns. The next step is a repair on the routed database with the
 sign-off parasitics (``parasitics/slow`` SPEF), and the flow's extraction
 scaled as sign-off's.
+
+The design rule check took 32 minutes and LVS 52 minutes. The SRAMs are
+the kit's black boxes in both. The comparison of the final netlist with
+the RTL (``rtl``) was not run.
 
 IR drop is 1.4 mV (0.12%) with the supplies ideal at the 35 TopMetal1 pin
 shapes of each rail. That is the block's own share: the chip's grid above

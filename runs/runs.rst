@@ -87,5 +87,5 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - -0.085
      - passed (sign-off)
      - 1 edge
-     - 0 (router)
+     - 0 (router and deck)
      - 235,258

@@ -32,7 +32,7 @@ the flow's own reports of the same database, marked (flow).
 | Frame interval, four iterations, early stop off | 675 cycles or less | 563 cycles (testbench workload) |
 | Frame decode, one engine, four iterations | 1,350 cycles or less | 1,193 cycles |
 | Synthesized cells | 230,000 (locked ceiling) | 175,030, of which 38,109 flops and 14 SRAMs |
-| Router violations, antennas, DRC | 0 | 0, 0, 0 (kit deck without its extra rules) |
+| Router violations, antennas, DRC, LVS | 0 | 0, 0, 0 (kit deck without its extra rules), LVS clean |
 | Mutants caught, all / control | 85% / 70% | 100% / 80% |
 | Line and branch coverage | 90% | passed |
 
@@ -41,7 +41,8 @@ the flow's own reports of the same database, marked (flow).
 
 The block is **not signed off**. It is routed to a GDS at full size, and
 every sign-off check has run on it except the comparison of the final
-netlist with the RTL (`rtl`), which was not run in this session.
+netlist with the RTL (`rtl`), which was not run in this session. Of the
+checks that ran, only setup slack at the slow corner fails.
 
 RTL freeze: commit cdce043. From there on an RTL change needs a reason from
 a report, a review or a failing test. The outline is frozen with it: die
@@ -52,7 +53,7 @@ Closed, with the sign-off command's verdict on the routed block (runs 007
 and 008): lock, design, bench, coverage, mutants, gatesim, size, equiv,
 structure, crossings, placement, macros, grid, antenna, power, ir,
 parasitics, corners, clocks, electrical, sdc, constrained, exceptions,
-goals. Port checks 1 and 2 pass (`scripts/port_check_sky130.sh`,
+goals, routing, drc, lvs. Port checks 1 and 2 pass (`scripts/port_check_sky130.sh`,
 `scripts/port_check_ihp.py`), as do the group-loop, four-state, floorplan
 and stage checks.
 
@@ -62,7 +63,6 @@ Open (the sign-off misses stand in `signoff/pending` with their figures):
   extrinsic SRAM write pins of a group's first write (run 008). The flow
   times with nominal extracted capacitance and sign-off with 1.12 times it,
   so the flow's repair stops short.
-- LVS on the routed GDS (run 008) had not finished when this was written.
 - `rtl` (final netlist against the RTL) was not run in this session; the
   flow's own equivalence check proves the final netlist equal to the RTL
   in CI.
