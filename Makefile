@@ -13,7 +13,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SKY130_RTL_FILES := $(subst rtl/ihp/,rtl/sky130/,$(RTL_FILES))
 
 .PHONY: all synth synth-sky130 floorplan pdn place cts grt route eco final gds image final-image check-floorplan \
-	check-stage signoff-early equivalence ci layout-picture signoff clean FORCE
+	check-clock check-stage signoff-early equivalence ci layout-picture signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -160,6 +160,10 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/tpd/image.tcl
 check-floorplan: $(BUILD)/3_place.odb
 	python3 flow/scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(BUILD)/3_place.def
 
+# Insertion delay and SRAM clock lead of the final stage at the slow corner
+check-clock:
+	python3 flow/scripts/check_clock.py --build $(BUILD)
+
 # The last stage that has figures is checked for timing and routing faults that signoff/pending does not list.
 # STAGE names another stage.
 check-stage:
@@ -213,10 +217,11 @@ layout-picture: $(BUILD)/6_final.odb flow/tpd/image.tcl
 # CI; signoff/pending lists what it still finds open.
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds
-	signoff run signoff/tpd.toml -j 4 --out build/signoff/tpd
+	signoff run signoff/tpd.toml -j 2 --out build/signoff/tpd
 	bash scripts/check_loop.sh
 	bash tools/check_xprop.sh
 	python3 flow/scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(BUILD)/3_place.def
 	python3 flow/scripts/check_stage.py --build $(BUILD) --pending signoff/pending
+	python3 flow/scripts/check_clock.py --build $(BUILD)
 	bash scripts/port_check_sky130.sh $(BUILD)
 	python3 scripts/port_check_ihp.py --build $(BUILD)

@@ -36,6 +36,7 @@ step group-loop bash scripts/check_loop.sh
 # LAYOUT
 step flow make gds NUM_THREADS=8
 step stage-check make check-stage
+step clock-check make check-clock
 step floorplan-check make check-floorplan
 step signoff-early make signoff-early
 step equivalence make equivalence

@@ -17,6 +17,49 @@ proc load_stage {input} {
     }
     read_constraints
     source $::rc_file
+    restore_cut_resistance
+}
+
+# The platform's wire settings give each via layer a resistance a thousand times too small (its values are
+# meant in kilohms and land in ohms), so wire estimates and extraction saw vias of 0.002 ohm, and routed
+# nets read about a quarter of the resistance that sign-off extracts. Each cut layer gets back the
+# resistance of the kit's technology LEF.
+proc lef_cut_resistance {lef} {
+    set values [dict create]
+    set layer ""
+    set cut 0
+    set in [open $lef]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set values $layer $ohms
+        } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*$" $line]} {
+            set layer ""
+            set cut 0
+        }
+    }
+    close $in
+    return $values
+}
+
+proc restore_cut_resistance {} {
+    set values [lef_cut_resistance $::tech_lef]
+    if {[dict size $values] == 0} {
+        error "no cut layer resistance in $::tech_lef"
+    }
+    set tech [ord::get_db_tech]
+    dict for {name ohms} $values {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+            error "cut layer $name of $::tech_lef is not in the database"
+        }
+        $layer setResistance $ohms
+    }
+    puts "cut layer resistance from the technology LEF: $values"
 }
 
 # The SDC is read again after the clock tree, with ::clock_tree_built set.

@@ -8,8 +8,9 @@ file mkdir $build_dir/reports
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set lef_files [list \
-    $platform_dir/lef/sg13g2_tech.lef \
+    $tech_lef \
     $platform_dir/lef/sg13g2_stdcell.lef \
     $sram_dir/lef/$sram_master.lef]
 set corners {slow fast}
