@@ -164,6 +164,12 @@ check-floorplan: $(BUILD)/3_place.odb
 check-clock:
 	python3 flow/scripts/check_clock.py --build $(BUILD)
 
+# SCAN SHIFT
+# The chains of the final netlist are traced, and a pattern is shifted through all of them in the simulator.
+.PHONY: scan-shift
+scan-shift: $(BUILD)/6_final.odb
+	bash tools/scan_shift.sh $(BUILD)/6_final.v
+
 # The last stage that has figures is checked for timing and routing faults that signoff/pending does not list.
 # STAGE names another stage.
 check-stage:
@@ -223,5 +229,6 @@ signoff: $(BUILD)/6_final.gds
 	python3 flow/scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(BUILD)/3_place.def
 	python3 flow/scripts/check_stage.py --build $(BUILD) --pending signoff/pending
 	python3 flow/scripts/check_clock.py --build $(BUILD)
+	bash tools/scan_shift.sh $(BUILD)/6_final.v
 	bash scripts/port_check_sky130.sh $(BUILD)
 	python3 scripts/port_check_ihp.py --build $(BUILD)

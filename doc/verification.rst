@@ -86,8 +86,48 @@ Own checks
    * - ``flow/scripts/check_stage.py``
      - Unconstrained endpoints, slack, overflow, router violations and
        unrouted nets of the last layout stage, against the pending list.
+   * - ``flow/scripts/check_clock.py``
+     - Insertion delay of the final tree at the slow corner against 3.0 ns,
+       and the SRAM clock lead over the earliest register against 0.5 ns.
+       Fails on a figures file with an insertion delay of 3.12 ns, or
+       without the lead.
+   * - ``flow/scripts/check_scan_chains.py``
+     - Each scan chain of the final netlist runs from ``scan_in[k]`` to
+       ``scan_out[k]`` through buffers and inverters, every scan flop is on
+       exactly one chain with its ``SCE`` on ``scan_en``, and the lengths
+       differ by 5% at most. Fails with ``--swap-scd``.
+   * - ``tools/scan_shift.sh``
+     - Shift simulation of the final netlist (``make scan-shift``), below.
+       Fails with ``--wrong-length``.
 
 Each was seen to fail on a bad input.
+
+The shift simulation runs the final netlist with the kit's cell and SRAM
+models in shift mode (``scan_en`` and ``test_mode`` high). It holds
+``rst_n`` low for four cycles and then shifts a pattern into every chain at
+once, each from a 16-bit LFSR with a seed of its own, for the longest chain
+plus 64 cycles. ``tb/scan/tpd_scan_tb.sv`` takes each chain's length, inversion and
+reset image from the chain tracer. Every ``scan_out[k]`` must first give the
+reset value of each flop that has a reset and then, without an unknown bit,
+the bits put into ``scan_in[k]`` a chain length earlier. The run has no
+delays, so hold in shift is left to timing in shift mode. The simulator
+gives a flop its neighbour's value from before the clock edge even where the
+clock reaches it through more buffers, so the kit's models need no
+clock-to-output delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Chains
+     - Scan flops each
+   * - 3, 6, 9, 12, 15
+     - 2,381
+   * - 0 to 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - 2,382
+
+No chain inverts, and 1,524 of the 38,107 scan flops have a reset. The
+tracer and the simulation take about 10 s together.
 
 Known limits
 ------------
@@ -105,4 +145,3 @@ Known limits
 - The sky130 netlist needs flip-flop primitives rewritten for Verilator,
   which otherwise passes data through several flops on one edge. The port
   check writes that copy under ``build/`` at run time.
-- Scan shift through the stitched chains is not simulated yet.

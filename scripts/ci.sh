@@ -40,6 +40,7 @@ step clock-check make check-clock
 step floorplan-check make check-floorplan
 step signoff-early make signoff-early
 step equivalence make equivalence
+step scan-shift make scan-shift
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
