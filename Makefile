@@ -51,7 +51,7 @@ define layout_stage
 	@test -f $(BUILD)/$(2).odb
 endef
 
-FLOW_COMMON := flow/tpd/setup.tcl flow/lib/stage.tcl tools/tools.mk $(PNR_OPTIONS) $(SDC_FILES)
+FLOW_COMMON := flow/tpd/setup.tcl flow/lib/stage.tcl flow/scripts/scale_spef.py tools/tools.mk $(PNR_OPTIONS) $(SDC_FILES)
 
 # SYNTHESIS
 $(BUILD)/stamps/1_synth: $(RTL_FILES) design.json tools/synth.tcl tools/tools.mk constraints/tpd_func.sdc FORCE

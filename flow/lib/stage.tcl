@@ -332,10 +332,18 @@ proc count_markers {report} {
 }
 
 # Extracts the routed wires and has the timer read them at every corner
+# The extraction is nominal. Each corner is timed with a copy whose capacitance is scaled to that corner's, and the
+# copies are removed once read.
 proc extract_stage {stage} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $::build_dir/$stage.spef
-    read_spef $::build_dir/$stage.spef
+    foreach corner $::corners {
+        set spef $::build_dir/$stage.$corner.spef
+        exec python3 flow/scripts/scale_spef.py $::build_dir/$stage.spef $spef \
+            --resistance 1.0 --capacitance $::corner_capacitance($corner)
+        read_spef -corner $corner $spef
+        file delete $spef
+    }
 }
 
 # Signal nets with two pins or more and no wires

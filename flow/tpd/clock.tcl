@@ -35,6 +35,34 @@ foreach inst [$block getInsts] {
 set cluster_size 8
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cluster_size {*}$tree_options
+report_cts -out_file $build_dir/reports/4_cts.cts.rpt
+
+# The tree builder starts at the clock pin and puts two buffers ahead of the root, away from both, so that the
+# clock runs out and back again. They are removed and the pin drives the root, which stands beside it. The latest
+# register's clock at slow after the post-route repair came to 2.946 ns with them gone, against 3.008 ns with them
+# (runs 010 and 009).
+set clock_net [$clock_pin getNet]
+set root_input [$root findITerm A]
+set upstream {}
+set net [$root_input getNet]
+while {$net ne $clock_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+        error "the clock reaches the root through [$net getName], which no buffer drives"
+    }
+    lappend upstream [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+}
+$root_input disconnect
+$root_input connect $clock_net
+foreach buffer $upstream {
+    set output [[$buffer getFirstOutput] getNet]
+    odb::dbInst_destroy $buffer
+    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+        odb::dbNet_destroy $output
+    }
+}
+puts "clock root: [llength $upstream] buffers ahead of it removed"
 
 # SRAM CLOCKS
 # The SRAMs' input hold at slow (0.6 to 1.4 ns) needs their clock ahead of the registers' by sram_clock_lead,
@@ -182,5 +210,4 @@ report_figures 4_cts 1
 report_clock_tree 4_cts
 report_worst_paths 4_cts
 report_sram_hold 4_cts
-report_cts -out_file $build_dir/reports/4_cts.cts.rpt
 save_stage 4_cts

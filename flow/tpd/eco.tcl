@@ -39,9 +39,9 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Setup, then hold at both corners with the SRAM hold margin, on the extracted wires. Cells are not sized down,
-# for the reason given in the global route stage. Setup keeps 0.1 ns in hand for what still differs between this
-# extraction and sign-off's.
-set eco_setup_margin 0.1
+# for the reason given in the global route stage. Setup keeps 0.05 ns in hand for what still differs between the
+# scaled extraction and sign-off's.
+set eco_setup_margin 0.05
 set eco_hold_margin 0.03
 global_route -start_incremental
 repair_design

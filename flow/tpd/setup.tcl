@@ -22,6 +22,12 @@ set liberty_files(fast) [list \
     $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
 set rc_file $platform_dir/setRC.tcl
 
+# PARASITIC CORNERS
+# Sign-off times the slow corner with about 12% more capacitance on routed nets than the nominal extraction, and
+# the fast corner with about 12% less (run 009). Resistance stays nominal at both.
+set corner_capacitance(slow) 1.12
+set corner_capacitance(fast) 0.88
+
 # CONSTRAINTS
 set sdc_files {constraints/tpd_func.sdc}
 
