@@ -220,15 +220,21 @@ layout-picture: $(BUILD)/6_final.odb flow/tpd/image.tcl
 
 # SIGN-OFF
 # The whole block from its sources to the GDS, the sign-off command and the project's own checks. It runs outside
-# CI; signoff/pending lists what it still finds open.
+# CI; signoff/pending lists what it still finds open. Every step runs even when an earlier one fails, and the target
+# fails if any did. SIGNOFF_ARGS passes further options to the sign-off command (--record renews runs/signoff.csv).
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds
-	signoff run signoff/tpd.toml -j 2 --out build/signoff/tpd
-	bash scripts/check_loop.sh
-	bash tools/check_xprop.sh
-	python3 flow/scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(BUILD)/3_place.def
-	python3 flow/scripts/check_stage.py --build $(BUILD) --pending signoff/pending
-	python3 flow/scripts/check_clock.py --build $(BUILD)
-	bash tools/scan_shift.sh $(BUILD)/6_final.v
-	bash scripts/port_check_sky130.sh $(BUILD)
-	python3 scripts/port_check_ihp.py --build $(BUILD)
+	@failed=""; \
+	run() { echo "== $$*"; "$$@" || failed="$$failed; $$*"; }; \
+	run signoff run signoff/tpd.toml -j 2 --out build/signoff/tpd $(SIGNOFF_ARGS); \
+	run bash scripts/check_loop.sh; \
+	run bash tools/check_xprop.sh; \
+	run python3 flow/scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(BUILD)/3_place.def; \
+	run python3 flow/scripts/check_stage.py --build $(BUILD) --pending signoff/pending; \
+	run python3 flow/scripts/check_clock.py --build $(BUILD); \
+	run bash tools/scan_shift.sh $(BUILD)/6_final.v; \
+	run bash scripts/port_check_sky130.sh $(BUILD); \
+	run python3 scripts/port_check_ihp.py --build $(BUILD); \
+	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
