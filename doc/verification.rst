@@ -6,7 +6,7 @@ written from the interface specification. The model (``model/tpd_model.py``)
 decodes frames and follows the stream rules, and ``model/gen_cases.py``
 writes the input streams and expected outputs of every testbench run into
 ``tests/cases``. The testbench (``tb/tpd_tb.sv``) was written from the
-specification by someone other than the RTL's author. It drives each case,
+specification alone, not from the RTL. It drives each case,
 compares every output word and its flags in order, and checks the handshake
 and reset rules.
 

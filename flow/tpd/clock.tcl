@@ -5,8 +5,8 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # ROOT
-# The kit's buffer of the RTL (sg13g2_buf_16) is the root of the tree. It stands at the clock pin, at the core's
-# west edge in the SRAM channel at mid-height, so that the trunks start there.
+# The kit's buffer of the RTL (sg13g2_buf_16) is the root of the tree. It is placed at the clock pin, at the core's
+# west edge in the SRAM channel at mid-height; the tree builder moves it to the middle of the die (see TREE).
 set root [$block findInst u_clock_buffer.u_cell]
 set clock_pin [$block findBTerm clk]
 lassign [$clock_pin getFirstPinLocation] found clock_x clock_y
@@ -37,10 +37,10 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cluster_size {*}$tree_options
 report_cts -out_file $build_dir/reports/4_cts.cts.rpt
 
-# The tree builder starts at the clock pin and puts two buffers ahead of the root, away from both, so that the
-# clock runs out and back again. They are removed and the pin drives the root, which stands beside it. The latest
-# register's clock at slow after the post-route repair came to 2.946 ns with them gone, against 3.008 ns with them
-# (runs 010 and 009).
+# The tree builder moves the root to the middle of the die and drives it from the clock pin through two buffers
+# that stand away from the line between them, so that the clock runs out and back again. They are removed, and the
+# clock net repair below buffers the wire from the pin to the root along its length. The latest register's clock
+# at slow after the post-route repair came to 2.946 ns so, against 3.008 ns with them (runs 010 and 009).
 set clock_net [$clock_pin getNet]
 set root_input [$root findITerm A]
 set upstream {}
