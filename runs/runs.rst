@@ -89,3 +89,21 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - 1 edge
      - 0 (router and deck)
      - 235,258
+   * - 009
+     - 3b7d586
+     - sign-off slack and rtl, extraction correlation
+     - -0.062 (sign-off)
+     - -0.263 (sign-off)
+     - +0.052 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+   * - 010
+     - 1da3901
+     - final and GDS, whole sign-off
+     - +0.043 (sign-off)
+     - 0
+     - +0.012 (fast, sign-off)
+     - 4 gcells
+     - 0
+     - 236,627
