@@ -15,17 +15,17 @@ reference.
 
 ## Targets and results
 
-Figures are from run 008 (`runs/008-signoff-groups.rst`), the routed block
-of commit 8a3847e: the sign-off command's figures where it gives one, else
+Figures are from run 010 (`runs/010-signoff-pass.rst`), the routed block
+of commit 1da3901: the sign-off command's figures where it gives one, else
 the flow's own reports of the same database, marked (flow).
 
 | Target (slow corner, 1.08 V, 125 C; hold also at fast) | Limit | Result |
 |---|---|---|
-| Core clock, setup with 5% OCV and 0.2 ns uncertainty | 6.51 ns, WNS >= 0 | **WNS -0.055 ns**, 4 of 77,498 endpoints (open) |
-| Hold with 50 ps uncertainty, slow / fast | >= 0 | +0.178 / +0.051 ns |
-| Input / output delay | 2.6 / 3.3 ns from the mean clock arrival | met (sdc, slack); port register skew 0.10 ns |
-| Insertion delay | 3.0 ns or less | 2.71 ns (mean register clock arrival at slow); 2.78 ns latest (flow) |
-| SRAM clock lead over the flops | 0.5 ns or more (design review R5) | 0.67 ns (flow) |
+| Core clock, setup with 5% OCV and 0.2 ns uncertainty | 6.51 ns, WNS >= 0 | +0.043 ns |
+| Hold with 50 ps uncertainty, slow / fast | >= 0 | +0.196 / +0.012 ns |
+| Input / output delay | 2.6 / 3.3 ns from the mean clock arrival | met (sdc, slack); port register skew 0.095 ns |
+| Insertion delay | 3.0 ns or less | 2.64 ns (mean register clock arrival at slow); 2.946 ns latest (flow) |
+| SRAM clock lead over the flops | 0.5 ns or more (design review R5) | 0.695 ns (flow) |
 | Starting utilization, scan flops counted | 62% | 62.1% (core 3511.68 x 2336.04 um, die 3572.16 x 2381.40 um) |
 | Static IR drop per rail | 3% or less | 0.12% (1.4 mV), supplies ideal at the block's TopMetal1 pins |
 | Group loop, first read to last extrinsic write | 40 cycles or less | 40 (column groups), 26 (row groups), every code pair |
@@ -39,48 +39,39 @@ the flow's own reports of the same database, marked (flow).
 
 ## Status
 
-The block is **not signed off**. It is routed to a GDS at full size, and
-every sign-off check has run on it except the comparison of the final
-netlist with the RTL (`rtl`), which was not run in this session. Of the
-checks that ran, only setup slack at the slow corner fails.
+The block is **signed off**: `make signoff` on commit 1da3901's flow gave
+SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record
+not applicable), in both modes, and every own check passed (run 010).
+`signoff/pending` is empty.
 
 RTL freeze: commit cdce043. From there on an RTL change needs a reason from
 a report, a review or a failing test. The outline is frozen with it: die
 3572.16 x 2381.40 um, core 3511.68 x 2336.04 um, stream pins on the south
 edge in the order of `flow/tpd/pins_south.txt`.
 
-Closed, with the sign-off command's verdict on the routed block (runs 007
-and 008): lock, design, bench, coverage, mutants, gatesim, size, equiv,
-structure, crossings, placement, macros, grid, antenna, power, ir,
-parasitics, corners, clocks, electrical, sdc, constrained, exceptions,
-goals, routing, drc, lvs. Port checks 1 and 2 pass (`scripts/port_check_sky130.sh`,
-`scripts/port_check_ihp.py`), as do the group-loop, four-state, floorplan
-and stage checks.
+Closed: every check of the sign-off command (run 010); port checks 1 and 2
+(`scripts/port_check_sky130.sh`, `scripts/port_check_ihp.py`); the group
+loop, four-state reset, floorplan, stage, clock tree and scan shift checks.
 
-Open (the sign-off misses stand in `signoff/pending` with their figures):
+Open and known limits:
 
-- Setup at the slow corner: -0.055 ns on 4 of 77,498 endpoints, the
-  extrinsic SRAM write pins of a group's first write (run 008). The flow
-  times with nominal extracted capacitance and sign-off with 1.12 times it,
-  so the flow's repair stops short.
-- `rtl` (final netlist against the RTL) was not run in this session; the
-  flow's own equivalence check proves the final netlist equal to the RTL
-  in CI.
-
-Known risks and limits:
-
+- The sign-off's design rule check ran without the kit's extra rules and
+  without density (the configuration's decks setting, over 10,000 cells).
+- The flow reads port hold at fast about 50 ps better than sign-off
+  (+0.063 against +0.012 ns), because it picks the port budgets' reference
+  register with both corners loaded (run 010).
 - The block synthesizes to 175,030 cells, above the 150,000 cells known to
-  fit the sign-off machine at 130 nm (design review R6). The first whole
-  sign-off run was killed by the machine's memory limit while its design
-  rule check and LVS extraction ran beside its own process, so the checks
-  are run in groups (`runs/008-signoff-groups.rst`).
+  fit the sign-off machine at 130 nm (design review R6): the sign-off
+  command runs with `-j 2`, which took about 2.3 hours in run 010.
+- The reset net to the engines is built from the repair's buffer chains.
 - Mutants: 30 of 30 over all modules and 16 of 20 in control logic. The
   four control survivors change no port within the specification
   (`doc/verification.rst`).
+- IR drop assumes ideal supplies at the block's TopMetal1 pins; the chip's
+  grid above them adds its drop.
 - The sky130 reference figures (185,227 cells, 1.73 mm2 of cells and
   2.67 mm2 of SRAM) are estimates, because the sky130 SRAM has a typical
   view only.
-- Scan shift through the stitched chains is not simulated yet.
 
 
 ## Building and testing
