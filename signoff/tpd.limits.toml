@@ -48,3 +48,8 @@ against = "mean"
 [[goal]]
 figure = "bench_frame_cycles"
 max = 675
+
+# outline at 62% starting utilization, frozen with the RTL: die 3572.16 x 2381.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 8506742
