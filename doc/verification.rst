@@ -99,6 +99,13 @@ Own checks
    * - ``tools/scan_shift.sh``
      - Shift simulation of the final netlist (``make scan-shift``), below.
        Fails with ``--wrong-length``.
+   * - ``tools/clock_gate_bench.sh``
+     - Engine clock gating in the simulator, below. Fails with
+       ``tests/faults/clock_gate_enable.patch``.
+   * - ``tools/mutant_equivalence.sh``
+     - Sequential equivalence of the RTL with a mutant given as a patch, at
+       the ports of a chosen module. Fails on the packer mutant at the
+       packer's own ports.
 
 Each was seen to fail on a bad input.
 
@@ -129,6 +136,115 @@ clock-to-output delay.
 No chain inverts, and 1,524 of the 38,107 scan flops have a reset. The
 tracer and the simulation take about 10 s together.
 
+The clock gate testbench (``tb/clock_gate/tpd_clock_gate_tb.sv``) drives
+the input streams of the ``idle`` and ``workload`` cases with
+``out_ready`` held high, and follows each engine's gated clock through a
+hierarchical reference. Frames are assigned to the engines by the rules of
+the interface specification. An engine with no frame left in the block
+must show no clock edge from 12 cycles after its last status word (or
+after the reset) until its next frame's last beat, and an engine that holds
+a frame must show an edge in every cycle from 12 cycles after that frame's
+last beat until its decoded packet starts. The margin covers the frame load
+and the release of the result. Each engine must be checked in at least 200
+cycles of each kind. The two runs take about 3 s, and checked the cycles
+below on the current RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 24 24
+
+   * - Case
+     - Engine
+     - Cycles checked stopped
+     - Cycles checked running
+   * - ``idle``
+     - 0
+     - 6,603
+     - 2,088
+   * - ``idle``
+     - 1
+     - 7,544
+     - 1,193
+   * - ``workload``
+     - 0
+     - 796
+     - 8,537
+   * - ``workload``
+     - 1
+     - 2,020
+     - 7,313
+
+With the gate enable held at 1 the testbench stops at the first idle check
+(``engine 0 clock ran while idle``), and with the enable reduced to the
+waiting buffers it stops 12 cycles after the first frame
+(``engine 0 clock stopped while decoding``).
+
+Mutant survivors
+----------------
+
+The mutant check of the sign-off command (``--only mutants``, default
+seed, in ``build/mutants/signoff``) caught 30 of 30 mutants over all
+modules and 16 of 20 in control logic, and a second run after this work
+(``build/mutants/signoff_rerun``) gave the same counts and the same four
+survivors, since the sign-off bench is unchanged. Each of the four survivors
+is written as a patch in ``tests/faults`` and answered below. The proofs
+run ``tools/mutant_equivalence.sh PATCH MODULE``, which compares the RTL
+with the patched RTL in the equivalence checker. The checker starts both
+from eight cycles of reset, leaves ``rst_n`` free after that, holds
+``test_mode`` and ``scan_en`` low and compares the SRAMs at their pins.
+Only exit 0 counts as a proof. The same script with a patch that changes
+only a comment gives exit 0 at the ports of ``tpd`` in about 3 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Mutant
+     - Answer
+   * - 106: engine 1's ``res_valid_next`` stuck at 1, so the engine clock
+       gate never closes
+     - Caught by the clock gate testbench
+       (``tests/faults/clock_gate_enable.patch``). The sign-off bench cannot
+       see it, because it changes power only.
+   * - 92: ``u_packer.a_valid_q`` never reset
+     - Proved equivalent. At the packer's own ports it is not, since a
+       reset that covers fewer than two clock edges can leave a 1 in the
+       register (exit 1). In
+       the block the packer's reset comes from the synchronizer and the port
+       reset register, so every reset covers at least two edges, and the
+       first one clears the register through its data input, because
+       ``issue`` is low once ``state_q`` is cleared. The proof therefore
+       encloses the packer with the synchronizer and the port reset register
+       (``tb/formal/tpd_output_side.sv``), with the engine results as free
+       inputs, and gives exit 0 with ``race: hold``. That setting takes an
+       edge at which a clear ends as not yet free, which holds here because
+       every clear in the block is released by a register on the same clock.
+       Since the engines and the dispatcher are the same in both designs,
+       equivalence of this enclosure gives equivalence at the ports of
+       ``tpd``. The job at the ports of ``tpd`` itself, without
+       ``race: hold``, ran out of its 1,800 s budget with no answer (exit 2).
+       With ``test_mode`` high the pin acts directly, and the four-cycle
+       reset rule covers that case.
+   * - 104: ``next_half == 3'd0`` stuck at 0 in ``next_first`` of engine 0,
+       so each frame's first read also reads the extrinsic SRAMs
+     - Stays a survivor. ``scale_q`` is loaded with 0 on the edge at which
+       the SRAM performs that read, so the word, captured one edge later,
+       only meets a zero scale, and the next extrinsic read replaces it
+       before a bank loads a sum with a scale other than 0. No port shows
+       it. The proof at the engine's ports finds the extra read at
+       the SRAM pins (``u_ext_sram0.u_macro.B_REN``, exit 1), because the
+       checker compares macros at their pins.
+   * - 101: ``next_vector_valid`` stuck at 1 in one row-pass load enable
+       of engine 1's extrinsic store
+     - Stays a survivor. The gate of quarter 3, SRAM 2, row 3, nibble column
+       1 also loads in the empty cycles between bands whenever the stale slot
+       is 3 and the next band is odd. Bands are 8 cycles apart in a row pass,
+       so these loads fall on the words of the last odd band after its eight
+       writes, and the next odd band reloads the row before its own writes.
+       No port shows it. The proof at the engine's ports found no relation
+       between the registers within its 1,500 s budget (exit 2), because the
+       argument rests on the read schedule of a whole pass.
+
 Known limits
 ------------
 
@@ -136,12 +252,11 @@ Known limits
   decoded bits of a clean frame. The cases therefore sit near each code
   pair's decoding threshold, where the model's exact outputs depend on every
   extrinsic value.
-- Four control mutants survive, and none changes a port within the
-  specification: a packer read-valid register without reset (always
-  cleared by the four-cycle reset), a row-pass store load enable held at 1
-  (extra loads of words that are reloaded before their write), extra
-  extrinsic reads in the first pass (their data is scaled by 0), and an
-  engine clock-gate enable held at 1 (power only).
+- The four control mutants stay survivors in the sign-off's own count,
+  which neither reads our proofs nor runs the clock gate testbench. Of
+  them, the packer reset is proved equivalent and the clock gate enable is
+  caught, while the extra first-pass read and the extra store load remain
+  open (Mutant survivors).
 - The sky130 netlist needs flip-flop primitives rewritten for Verilator,
   which otherwise passes data through several flops on one edge. The port
   check writes that copy under ``build/`` at run time.
