@@ -1,9 +1,10 @@
 # Reads the views, the design of the previous stage and the constraints, and sets the wire estimate.
+# Each corner is timed in a mode of its own, named after it, that holds its own copy of the constraints (see
+# read_constraints).
 proc load_stage {input} {
-    define_corners {*}$::corners
     foreach corner $::corners {
         foreach liberty $::liberty_files($corner) {
-            read_liberty -corner $corner $liberty
+            read_liberty $liberty
         }
     }
     if {[file extension $input] eq ".odb"} {
@@ -15,7 +16,12 @@ proc load_stage {input} {
         read_verilog $input
         link_design $::design
     }
+    foreach corner $::corners {
+        set_mode $corner
+        define_scene $corner -mode $corner -liberty $::liberty_files($corner)
+    }
     read_constraints
+    set_mode [lindex $::corners 0]
     source $::rc_file
     restore_cut_resistance
 }
@@ -63,13 +69,47 @@ proc restore_cut_resistance {} {
 }
 
 # The SDC is read again after the clock tree, with ::clock_tree_built set.
+# Sign-off reads the constraints with one corner loaded, and the port budgets then count from the register
+# nearest the mean clock arrival at that corner. With both corners visible, at_mean_arrival picks a register
+# near the mean at both instead. So each corner's mode reads the SDC while the timer's list of scenes holds that
+# corner alone.
 proc read_constraints {} {
     if {![info exists ::clock_tree_built]} {
         set ::clock_tree_built 0
     }
-    foreach sdc $::sdc_files {
-        read_sdc $sdc
+    foreach corner $::corners {
+        set ::scene_alone $corner
+        rename ::sta::scenes ::sta::all_scenes
+        proc ::sta::scenes {} {
+            set kept {}
+            foreach scene [::sta::all_scenes] {
+                if {[$scene name] eq $::scene_alone} {
+                    lappend kept $scene
+                }
+            }
+            return $kept
+        }
+        set failed [catch {
+            foreach sdc $::sdc_files {
+                read_sdc -mode $corner $sdc
+            }
+        } message options]
+        rename ::sta::scenes {}
+        rename ::sta::all_scenes ::sta::scenes
+        if {$failed} {
+            return -options $options $message
+        }
     }
+}
+
+# Runs a script in each corner's mode, for constraints that the flow sets for a while. The first corner's mode
+# is the mode of commands before and after.
+proc in_each_mode {script} {
+    foreach corner $::corners {
+        set_mode $corner
+        uplevel 1 $script
+    }
+    set_mode [lindex $::corners 0]
 }
 
 proc save_stage {name} {
@@ -344,6 +384,11 @@ proc extract_stage {stage} {
         read_spef -corner $corner $spef
         file delete $spef
     }
+
+    # Sign-off reads the constraints after the parasitics, so the port budgets count from the mean clock arrival
+    # on the extracted wires. Read before them, the budgets' reference register put port hold at fast 50 ps
+    # better than sign-off's (run 010).
+    read_constraints
 }
 
 # Signal nets with two pins or more and no wires

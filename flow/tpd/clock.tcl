@@ -38,20 +38,27 @@ clock_tree_synthesis -sink_clustering_size $cluster_size {*}$tree_options
 report_cts -out_file $build_dir/reports/4_cts.cts.rpt
 
 # The tree builder moves the root to the middle of the die and drives it from the clock pin through two buffers
-# that stand away from the line between them, so that the clock runs out and back again. They are removed, and the
-# clock net repair below buffers the wire from the pin to the root along its length. The latest register's clock
+# or inverters that stand away from the line between them, so that the clock runs out and back again. They are
+# removed, and the clock net repair below buffers the wire from the pin to the root along its length. The latest register's clock
 # at slow after the post-route repair came to 2.946 ns so, against 3.008 ns with them (runs 010 and 009).
 set clock_net [$clock_pin getNet]
 set root_input [$root findITerm A]
 set upstream {}
+set inverters 0
 set net [$root_input getNet]
 while {$net ne $clock_net} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
-        error "the clock reaches the root through [$net getName], which no buffer drives"
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName] -> kind]} {
+        error "the clock reaches the root through [$net getName], which no buffer or inverter drives"
+    }
+    if {$kind eq "inv"} {
+        incr inverters
     }
     lappend upstream [$driver getInst]
     set net [[[$driver getInst] findITerm A] getNet]
+}
+if {$inverters % 2 != 0} {
+    error "the clock reaches the root through $inverters inverters"
 }
 $root_input disconnect
 $root_input connect $clock_net
@@ -62,7 +69,7 @@ foreach buffer $upstream {
         odb::dbNet_destroy $output
     }
 }
-puts "clock root: [llength $upstream] buffers ahead of it removed"
+puts "clock root: [llength $upstream] cells ahead of it removed, $inverters of them inverters"
 
 # SRAM CLOCKS
 # The SRAMs' input hold at slow (0.6 to 1.4 ns) needs their clock ahead of the registers' by sram_clock_lead,
@@ -151,6 +158,21 @@ for {set round 1} {$round <= 4} {incr round} {
                 set best [linsert $tap 0 $rank]
             }
         }
+        # Where no tap is early enough, the earliest with room is taken.
+        if {$best eq ""} {
+            foreach tap $taps {
+                lassign $tap net arrival x y
+                if {$net ne [[$buffer findITerm A] getNet] && [net_loads $net] >= $tap_fanout} {
+                    continue
+                }
+                if {$best eq "" || $arrival < [lindex $best 2]} {
+                    set best [linsert $tap 0 0]
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "no clock tap has room for the buffer of $name"
+        }
         lassign $best rank net arrival x y
         set input [$buffer findITerm A]
         $input disconnect
@@ -192,9 +214,9 @@ estimate_parasitics -placement
 repair_design
 set route_setup_margin 0.4
 repair_timing -setup -setup_margin $route_setup_margin
-set_clock_uncertainty -hold $sram_hold_uncertainty [sram_clock_pins]
+in_each_mode {set_clock_uncertainty -hold $sram_hold_uncertainty [sram_clock_pins]}
 repair_timing -hold
-unset_clock_uncertainty -hold [sram_clock_pins]
+in_each_mode {unset_clock_uncertainty -hold [sram_clock_pins]}
 read_constraints
 
 # DETAILED PLACEMENT

@@ -46,9 +46,9 @@ set eco_hold_margin 0.03
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_size_down -setup_margin $eco_setup_margin
-set_clock_uncertainty -hold $sram_hold_uncertainty [sram_clock_pins]
+in_each_mode {set_clock_uncertainty -hold $sram_hold_uncertainty [sram_clock_pins]}
 repair_timing -hold -skip_size_down -hold_margin $eco_hold_margin
-unset_clock_uncertainty -hold [sram_clock_pins]
+in_each_mode {unset_clock_uncertainty -hold [sram_clock_pins]}
 read_constraints
 
 # DETAILED PLACEMENT

@@ -27,9 +27,9 @@ repair_design
 set route_setup_margin 0.05
 set route_hold_margin 0.03
 repair_timing -setup -skip_size_down -setup_margin $route_setup_margin
-set_clock_uncertainty -hold $sram_hold_uncertainty [sram_clock_pins]
+in_each_mode {set_clock_uncertainty -hold $sram_hold_uncertainty [sram_clock_pins]}
 repair_timing -hold -skip_size_down -hold_margin $route_hold_margin
-unset_clock_uncertainty -hold [sram_clock_pins]
+in_each_mode {unset_clock_uncertainty -hold [sram_clock_pins]}
 read_constraints
 keep_group_to south_band {^(u_dispatch|u_packer)\.}
 detailed_placement

@@ -43,7 +43,7 @@ source flow/tpd/reset_tree.tcl
 # Repair passes over nets that case analysis holds constant, so the shift enable (on every flop) and test mode
 # would keep all their loads. Their case analysis is lifted for the repair and the constraints read again.
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
+in_each_mode {unset_case_analysis [get_ports {scan_en test_mode}]}
 repair_design
 read_constraints
 

@@ -1,18 +1,46 @@
-# RESET TREE
-# The synchronized reset reaches the reset pins of the control registers all over the die. Buffered by repair
-# alone it ran as chains of up to 45 buffers (8.4 ns at slow, against 6.1 ns of recovery budget), so its net is
-# built here as a tree of clusters of 8 pins by halving, bottom up, and repair then sizes it and adds repeaters.
-# The tree starts at the gate behind the second synchronizer stage, which selects the raw reset in test mode.
+# RESET TREES
+# Each engine and the port side take the synchronized reset through a register of their own and a gate that
+# selects the raw reset in test mode. Each gate drives the reset pins of its region's control registers (about 630
+# for each engine and 270 for the port side). Buffered by repair alone, these nets ran 35 buffers deep in chains
+# of up to 15 (run 012), so each is built here as a tree of clusters of 8 pins by halving, bottom up.
 set block [ord::get_db_block]
-set stage2 [$block findInst {u_reset_sync.sync_stage2$_DFF_P_}]
-foreach iterm [[[$stage2 findITerm Q] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-        set reset_net [[[$iterm getInst] getFirstOutput] getNet]
+set reset_nets {}
+set reset_roots {}
+# The database may keep the brackets of a register's name escaped.
+foreach pattern {{^engine_reset_pipe\\?\[\d+\\?\]\$_DFF_P} {^port_reset_pipe\$_DFF_P}} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![regexp $pattern [$inst getName]]} {
+            continue
+        }
+        incr found
+        set pending [list [[$inst findITerm Q] getNet]]
+        while {[llength $pending] > 0} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach iterm [$net getITerms] {
+                set master [[[$iterm getInst] getMaster] getName]
+                if {![$iterm isInputSignal]} {
+                    continue
+                } elseif {[string match sg13g2_mux2_* $master]} {
+                    lappend reset_nets [[[$iterm getInst] getFirstOutput] getNet]
+                    lappend reset_roots [list $inst [$iterm getInst]]
+                } elseif {[string match sg13g2_buf_* $master]} {
+                    lappend pending [[[$iterm getInst] getFirstOutput] getNet]
+                }
+            }
+        }
+    }
+    if {$found == 0} {
+        error "reset tree: no register matches $pattern"
     }
 }
+if {[llength $reset_nets] != 3} {
+    error "reset tree: [llength $reset_nets] reset gates found, 3 expected"
+}
 
-# Buffers that synthesis or an earlier repair left on the net go first. An empty list would strip every buffer.
-set pending [list $reset_net]
+# Buffers that synthesis or an earlier repair left on the nets go first. An empty list would strip every buffer.
+set pending $reset_nets
 set old_buffers {}
 while {[llength $pending] > 0} {
     set net [lindex $pending 0]
@@ -44,26 +72,45 @@ proc split_by_halves {points size} {
         [split_by_halves [lrange $sorted $half end] $size]]
 }
 
+# Each tree starts from its register and gate, which are moved to the middle of the pins that they reset, so that
+# no branch runs further than half the region. The halving goes on up to one buffer beside the gate. The tree's
+# cells are sized for their loads and kept from the repair, which only adds repeaters on its longest wires. Left
+# where placement put them, near the synchronizer, the roots gave trees 46 buffers deep that missed recovery by
+# 0.78 ns at placement (run 012).
 set reset_cluster 8
-set loads {}
-foreach iterm [$reset_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+set reset_buffers {}
+foreach reset_net $reset_nets root $reset_roots {
+    set net_name [$reset_net getName]
+    set loads {}
+    foreach iterm [$reset_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+        }
     }
-}
-set sinks [llength $loads]
-set levels 0
-while {[llength $loads] > $reset_cluster} {
-    set next {}
-    foreach cluster [split_by_halves $loads $reset_cluster] {
-        set x [expr {[tcl::mathop::+ {*}[lmap point $cluster {lindex $point 1}]] / [llength $cluster]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap point $cluster {lindex $point 2}]] / [llength $cluster]}]
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [lmap point $cluster {lindex $point 0}]] \
-            -location [list [microns $x] [microns $y]] -buffer_name reset_tree -net_name reset_tree]
-        lappend next [list [get_full_name $buffer]/A $x $y]
+    set sinks [llength $loads]
+    set middle_x [expr {[tcl::mathop::+ {*}[lmap point $loads {lindex $point 1}]] / $sinks}]
+    set middle_y [expr {[tcl::mathop::+ {*}[lmap point $loads {lindex $point 2}]] / $sinks}]
+    foreach inst $root {
+        $inst setLocation [expr {round($middle_x)}] [expr {round($middle_y)}]
+        $inst setPlacementStatus PLACED
     }
-    set loads $next
-    incr levels
+    set levels 0
+    while {$levels == 0 || [llength $loads] > 1} {
+        set next {}
+        set buffer_cell [expr {$levels == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+        foreach cluster [split_by_halves $loads $reset_cluster] {
+            set x [expr {[tcl::mathop::+ {*}[lmap point $cluster {lindex $point 1}]] / [llength $cluster]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap point $cluster {lindex $point 2}]] / [llength $cluster]}]
+            set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [lmap point $cluster {lindex $point 0}]] \
+                -location [list [microns $x] [microns $y]] -buffer_name reset_tree -net_name reset_tree]
+            lappend reset_buffers [get_full_name $buffer]
+            lappend next [list [get_full_name $buffer]/A $x $y]
+        }
+        set loads $next
+        incr levels
+    }
+    puts [format "reset tree: %s, %d pins, %d levels, root at %.0f %.0f um" $net_name $sinks $levels \
+        [microns $middle_x] [microns $middle_y]]
 }
-puts "reset tree: $sinks pins, $levels levels"
+set_dont_touch $reset_buffers

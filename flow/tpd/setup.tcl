@@ -20,6 +20,10 @@ set liberty_files(slow) [list \
 set liberty_files(fast) [list \
     $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+# The typical corner is timed in the reports alone.
+set liberty_files(typ) [list \
+    $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib]
 set rc_file $platform_dir/setRC.tcl
 
 # PARASITIC CORNERS
@@ -27,6 +31,7 @@ set rc_file $platform_dir/setRC.tcl
 # the fast corner with about 12% less (run 009). Resistance stays nominal at both.
 set corner_capacitance(slow) 1.12
 set corner_capacitance(fast) 0.88
+set corner_capacitance(typ) 1.0
 
 # CONSTRAINTS
 set sdc_files {constraints/tpd_func.sdc}
