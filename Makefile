@@ -164,6 +164,32 @@ check-floorplan: $(BUILD)/3_place.odb
 check-clock:
 	python3 flow/scripts/check_clock.py --build $(BUILD)
 
+# ENGINE CLOCK GATES
+# Each engine's gated clock must stop while the engine is idle and run while it decodes.
+.PHONY: clock-gate-bench
+clock-gate-bench:
+	bash tools/clock_gate_bench.sh
+
+# TIMING AND RESET REPORTS
+# Each mode at each corner is timed in a session of its own, as sign-off times them, with its port budgets read
+# after the extraction. The reset report gives the reset trees' depth, buffers and chains, recovery and removal,
+# and the spread of the release over the engines.
+REPORT_MODES := func shift
+REPORT_CORNERS := slow typ fast
+TIMING_REPORTS := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(BUILD)/reports/6_final.$(mode).$(corner).rpt))
+.PHONY: timing-report reset-report
+timing-report: $(TIMING_REPORTS)
+reset-report: $(BUILD)/reports/6_final.reset.rpt
+
+$(TIMING_REPORTS): NUM_THREADS = 2
+$(TIMING_REPORTS): $(BUILD)/reports/6_final.%.rpt: $(BUILD)/6_final.odb flow/tpd/timing_report.tcl $(FLOW_COMMON)
+	stem=$*; BUILD_DIR=$(BUILD) REPORT_STAGE=6_final REPORT_MODE=$${stem%%.*} REPORT_CORNER=$${stem#*.} \
+		$(PNR) flow/tpd/timing_report.tcl > $(BUILD)/logs/6_final.$*.log 2>&1 || (tail -20 $(BUILD)/logs/6_final.$*.log; exit 1)
+
+$(BUILD)/reports/6_final.reset.rpt: $(BUILD)/6_final.odb flow/tpd/reset_report.tcl $(FLOW_COMMON)
+	BUILD_DIR=$(BUILD) REPORT_STAGE=6_final $(PNR) flow/tpd/reset_report.tcl > $(BUILD)/logs/6_final_reset.log 2>&1 \
+		|| (tail -20 $(BUILD)/logs/6_final_reset.log; exit 1)
+
 # SCAN SHIFT
 # The chains of the final netlist are traced, and a pattern is shifted through all of them in the simulator.
 .PHONY: scan-shift
@@ -178,6 +204,8 @@ check-stage:
 SIGNOFF_EARLY_DIR ?= build/signoff-early
 signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/tpd.toml --early $(BUILD)/3_place.def --out $(SIGNOFF_EARLY_DIR)
+
+include flow/views.mk
 
 # EQUIVALENCE
 # The netlist of the last stage database that exists is compared with the RTL in functional mode, with the scan
@@ -213,23 +241,40 @@ port-check-ihp: $(BUILD)/3_place.odb $(BUILD)/sky130/tpd.v
 	python3 scripts/port_check_ihp.py --build $(BUILD)
 
 # PICTURE FOR THE README
+# runs/placed.png shows the placed block by unit, at 5 um a pixel: engine 0 blue, engine 1 orange, the south band
+# green, SRAMs grey, stream pins red and the other pins yellow.
+.PHONY: placed-picture unit-area pin-table
+placed-picture: $(BUILD)/3_place.odb flow/scripts/placed_picture.py
+	python3 flow/scripts/placed_picture.py $(BUILD)/3_place.def runs/placed.png --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		--lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+# SIZE BY UNIT AND PIN TABLE
+# Cells, area, flops and clock gates of each unit of the synthesized netlist, and the integration notes' pin table
+unit-area: $(BUILD)/1_synth.v
+	python3 scripts/unit_area.py --netlist $<
+
+pin-table: $(BUILD)/6_final.odb
+	python3 scripts/pin_table.py --def $(BUILD)/6_final.def
+
 # runs/layout.png is this target's output, drawn from the final DEF at 5 um a pixel.
 layout-picture: $(BUILD)/6_final.odb flow/tpd/image.tcl
 	BUILD_DIR=$(BUILD) IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=runs/layout.png IMAGE_RESOLUTION=5 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash flow/tpd/image.tcl > $(BUILD)/logs/layout_picture.log 2>&1
 
 # SIGN-OFF
-# The whole block from its sources to the GDS, the sign-off command and the project's own checks. It runs outside
-# CI; signoff/pending lists what it still finds open. Every step runs even when an earlier one fails, and the target
+# The whole block from its sources to the GDS and its views, the sign-off command with the release bars, and the
+# project's own checks. It runs outside CI; signoff/pending lists what it still finds open. Every step runs even when an earlier one fails, and the target
 # fails if any did. SIGNOFF_ARGS passes further options to the sign-off command (--record renews runs/signoff.csv).
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds views timing-report reset-report
 	@failed=""; \
 	run() { echo "== $$*"; "$$@" || failed="$$failed; $$*"; }; \
-	run signoff run signoff/tpd.toml -j 2 --out build/signoff/tpd $(SIGNOFF_ARGS); \
+	run signoff run signoff/tpd.toml --release -j 2 --out build/signoff/tpd $(SIGNOFF_ARGS); \
+	run $(VIEWS_CHECK); \
 	run bash scripts/check_loop.sh; \
 	run bash tools/check_xprop.sh; \
+	run bash tools/clock_gate_bench.sh; \
 	run python3 flow/scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(BUILD)/3_place.def; \
 	run python3 flow/scripts/check_stage.py --build $(BUILD) --pending signoff/pending; \
 	run python3 flow/scripts/check_clock.py --build $(BUILD); \

@@ -35,6 +35,10 @@ step group-loop bash scripts/check_loop.sh
 
 # LAYOUT
 step flow make gds NUM_THREADS=8
+step views make views NUM_THREADS=8
+step views-check make check-views
+step views-check-fault make check-views-fault
+step views-rebuilt signoff run signoff/tpd.toml --only rebuilt --out build/ci/signoff-rebuilt
 step stage-check make check-stage
 step clock-check make check-clock
 step floorplan-check make check-floorplan

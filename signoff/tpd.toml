@@ -3,10 +3,14 @@ design = "design.json"
 # Tool time-outs scaled for about 230,000 placed cells
 patience = 3
 
+# The build folder; another holds a trial layout (-D build=NAME)
+[vars]
+build = "tpd"
+
 [files]
-synth = "build/tpd/1_synth.v"
-def = "build/tpd/6_final.def"
-gds = "build/tpd/6_final.gds"
+synth = "build/$build/1_synth.v"
+def = "build/$build/6_final.def"
+gds = "build/$build/6_final.gds"
 
 # SRAMS
 [[macro]]
@@ -54,3 +58,25 @@ reason = "with test_mode high the synchronizer is bypassed and the tester holds 
 # The extra rules run on one core and take over an hour on a die of this size; a release run leaves them out too.
 [decks]
 extra_rules = false
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models equal the ones that make views writes from this layout.
+[[rebuilt]]
+committed = "views/tpd.lef"
+built = "build/$build/views/tpd.lef"
+
+[[rebuilt]]
+committed = "views/tpd_slow.lib"
+built = "build/$build/views/tpd_slow.lib"
+
+[[rebuilt]]
+committed = "views/tpd_fast.lib"
+built = "build/$build/views/tpd_fast.lib"
+
+# FAULTS
+# An engine clock gate held open changes no port, so the sign-off bench can't see it; the clock gate bench must.
+[[fault]]
+name = "clock_gate_enable"
+patch = "tests/faults/clock_gate_enable.patch"
+command = "make clock-gate-bench"
+says = "clock ran while idle"
