@@ -214,6 +214,145 @@ chains are stitched by location after the first global placement, balanced
 within 5%. The scan ports are declared in the RTL with the outputs tied low.
 ``test_mode`` holds the SRAM enables low, so shift never writes a macro.
 
+Synthesized size
+----------------
+
+The plan first put the block at 115,000 cells. It synthesizes to 175,030
+cells, 14 of them SRAMs, and that is now the planned size. The locked
+ceiling of 230,000 cells stays. The block is above the 150,000 cells known
+to fit the sign-off machine (design review R6), so the sign-off command
+runs with ``-j 2``, which took about 2.3 hours in run 010.
+
+The table gives the cells of the synthesis of commit 3952e1f, whose RTL
+and synthesis script are those of commit 1da3901 (run 010), counted by
+``scripts/unit_area.py``. Area is from the cells' LEF sizes. It totals
+4,540,010 um2, 0.02% above the synthesis report, whose area for
+``sg13g2_a22oi_1`` is a little smaller than the LEF's.
+
+Registers and kept cells carry their unit in their names. The gates that
+synthesis named itself are counted in the unit whose registers they feed,
+and a gate that feeds only SRAM pins goes to the unit that drives it. A
+gate feeding several units of one engine counts in the rest of that
+engine, and one feeding units beyond one engine in the top (about 400
+cells in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Flops
+     - Clock gates
+   * - Engine 0 transform (``tpd_fht``)
+     - 29,268
+     - 568,568
+     - 7,185
+     - 8
+   * - Engine 0 search (``tpd_search``, ``tpd_top4``)
+     - 27,485
+     - 350,215
+     - 2,080
+     - 0
+   * - Engine 0 soft output (``tpd_soft_out``)
+     - 6,841
+     - 114,959
+     - 1,224
+     - 0
+   * - Engine 0 corner turn in (``tpd_tile_in``)
+     - 6,962
+     - 250,030
+     - 4,657
+     - 16
+   * - Engine 0 corner turn out (``tpd_tile_out``)
+     - 13,076
+     - 215,291
+     - 2,394
+     - 128
+   * - Engine 0 pass control (``tpd_iter_ctrl``)
+     - 689
+     - 12,944
+     - 175
+     - 0
+   * - Engine 0 rest of the engine (``tpd_engine``)
+     - 2,495
+     - 69,386
+     - 1,125
+     - 33
+   * - Engine 0, all units
+     - 86,816
+     - 1,581,393
+     - 18,840
+     - 185
+   * - Engine 1, all units
+     - 86,520
+     - 1,579,058
+     - 18,840
+     - 185
+   * - Dispatcher (``tpd_dispatch``)
+     - 660
+     - 13,492
+     - 196
+     - 0
+   * - Parser (``tpd_parser``)
+     - 179
+     - 3,812
+     - 56
+     - 0
+   * - Packer (``tpd_packer``)
+     - 743
+     - 13,514
+     - 172
+     - 1
+   * - Top (``tpd``)
+     - 98
+     - 1,009
+     - 5
+     - 0
+   * - SRAM macros
+     - 14
+     - 1,347,733
+     - 0
+     - 0
+   * - Whole block
+     - 175,030
+     - 4,540,010
+     - 38,109
+     - 371
+
+The estimate was not broken down by unit, so the difference is read from
+where the cells are. The figures are from the same synthesis unless a run
+is named.
+
+- The engines are 99% of the cells, and their data stores are flops: the
+  transform's A store (5,152 flops an engine), the corner-turn banks
+  (4,096) and the store of finished SRAM words (2,048). Flops are 22% of
+  the cells but 58% of the standard-cell area.
+- The transform is a third of the block. Beside its 7,185 flops it has
+  22,075 gates: the butterfly adders, 2,656 adder bits an engine (five
+  stages of 32 adders of 9 to 13 bits, and 64 of 14 bits for the A and B
+  halves), and the eight-way selects that read the A store. The library
+  has no full-adder cell, so every adder bit takes several gates.
+- The search is 27,485 cells an engine, 6,775 of them buffers and
+  inverters.
+- The registered schedule that closes the 40-cycle loop at 6.51 ns took
+  the block from 158,624 to 174,999 cells (run 004).
+- The register policy keeps every register. In this netlist 1,080 flops
+  share their data, clock and reset nets with another flop, and 13 load a
+  constant. A synthesis free to merge registers would drop them.
+- Buffers and inverters are 27,007 cells. The layout adds about 61,600
+  cells, 53,330 of them buffers and inverters (flow, commit 3952e1f),
+  which the synthesized size does not count.
+- Scan adds no cells, because every flop but the two reset synchronizer
+  stages is swapped one for one after the floorplan. It adds 14.5 um2 a
+  flop to the area, which the core sizing below counts.
+
+``NUM_ENGINES`` stays 2. The block needs its 14 SRAMs, seven an engine,
+and a frame every 675 cycles or less. One engine takes 1,193 cycles for a
+four-iteration frame (1,350 allowed, run 010), so it alone could not reach
+the interval. With both engines the testbench workload measured 563 cycles
+(run 010).
+
 Floorplan
 ---------
 

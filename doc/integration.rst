@@ -1,0 +1,503 @@
+Integration notes for the tpd block
+===================================
+
+We hand the turbo product-code decoder ``tpd`` to the chip as one flat
+hard block on IHP SG13G2. It runs from one clock at 153.6 MHz and holds 14
+two-port 256 x 32 SRAMs inside its outline of 3572.16 x 2381.40 um. The
+stream pins are on the south edge and the clock, reset and scan pins on the
+west edge. Signals use Metal1 to Metal5, the supply straps TopMetal1, and
+TopMetal2 is left to the chip.
+
+``make views`` builds the views into ``build/tpd/views/``: the GDS, a LEF
+abstract, Liberty timing models at the slow and the fast corner, the final
+netlist, the SPEF and the SDC. The LEF abstract and both Liberty models are
+also committed under ``views/``.
+
+The figures below come from run 010 (commit 1da3901) and from the flow of
+commit 3952e1f, which rebuilds the same layout with the same figures. Each
+names its source: "sign-off, run 010" for the sign-off command, and "flow,
+commit 3952e1f" for the flow's reports and for our timing of the flow's
+final database with its own corners and scaled extraction. The release run
+will replace them.
+
+Pins
+----
+
+The block has 102 signal pins and two supply pins. The stream pins sit on
+Metal4 on the south edge, at a pitch of 10 um rounded to the 0.48 um track
+grid and centred on the edge. Their order, west to east, is frozen in
+``flow/tpd/pins_south.txt``. It follows the demodulator's bus (input
+stream first, then ``in_ready``, the output stream and ``out_ready``) and
+was frozen with the outline at the RTL freeze (commit cdce043). The clock
+pin sits on Metal3 at mid-height of the west edge, in the SRAM channel
+nearest the middle, so its trunk enters the core between two macros. Reset,
+test and scan pins sit on Metal3 below the west SRAM column at a pitch of
+about 10 um. Edge pins are 0.2 x 0.72 um, with the long side across the
+edge.
+
+The table is generated from the final DEF by ``scripts/pin_table.py``
+(flow, commit 3952e1f). Positions are the centres of the pin shapes from
+the die's lower left corner. The pins were frozen at the floorplan, so the
+floorplan DEF gives the same places.
+
+================  =====  =========  =========  =================  ================  ==============================================================================
+Port              Dir    Side       Layer      x (um)             y (um)            Purpose
+================  =====  =========  =========  =================  ================  ==============================================================================
+``in_data[0]``    in     south      Metal4     1461.12            0.36              input stream data, bit 0
+``in_data[1]``    in     south      Metal4     1471.20            0.36              input stream data, bit 1
+``in_data[2]``    in     south      Metal4     1481.28            0.36              input stream data, bit 2
+``in_data[3]``    in     south      Metal4     1490.88            0.36              input stream data, bit 3
+``in_data[4]``    in     south      Metal4     1500.96            0.36              input stream data, bit 4
+``in_data[5]``    in     south      Metal4     1511.04            0.36              input stream data, bit 5
+``in_data[6]``    in     south      Metal4     1521.12            0.36              input stream data, bit 6
+``in_data[7]``    in     south      Metal4     1531.20            0.36              input stream data, bit 7
+``in_data[8]``    in     south      Metal4     1541.28            0.36              input stream data, bit 8
+``in_data[9]``    in     south      Metal4     1550.88            0.36              input stream data, bit 9
+``in_data[10]``   in     south      Metal4     1560.96            0.36              input stream data, bit 10
+``in_data[11]``   in     south      Metal4     1571.04            0.36              input stream data, bit 11
+``in_data[12]``   in     south      Metal4     1581.12            0.36              input stream data, bit 12
+``in_data[13]``   in     south      Metal4     1591.20            0.36              input stream data, bit 13
+``in_data[14]``   in     south      Metal4     1601.28            0.36              input stream data, bit 14
+``in_data[15]``   in     south      Metal4     1610.88            0.36              input stream data, bit 15
+``in_data[16]``   in     south      Metal4     1620.96            0.36              input stream data, bit 16
+``in_data[17]``   in     south      Metal4     1631.04            0.36              input stream data, bit 17
+``in_data[18]``   in     south      Metal4     1641.12            0.36              input stream data, bit 18
+``in_data[19]``   in     south      Metal4     1651.20            0.36              input stream data, bit 19
+``in_data[20]``   in     south      Metal4     1661.28            0.36              input stream data, bit 20
+``in_data[21]``   in     south      Metal4     1670.88            0.36              input stream data, bit 21
+``in_data[22]``   in     south      Metal4     1680.96            0.36              input stream data, bit 22
+``in_data[23]``   in     south      Metal4     1691.04            0.36              input stream data, bit 23
+``in_valid``      in     south      Metal4     1701.12            0.36              input stream valid
+``in_sop``        in     south      Metal4     1711.20            0.36              first beat of a packet
+``in_eop``        in     south      Metal4     1721.28            0.36              last beat of a packet
+``in_cfg``        in     south      Metal4     1730.88            0.36              configuration packet
+``in_ready``      out    south      Metal4     1740.96            0.36              input stream ready
+``out_data[0]``   out    south      Metal4     1751.04            0.36              output stream data, bit 0
+``out_data[1]``   out    south      Metal4     1761.12            0.36              output stream data, bit 1
+``out_data[2]``   out    south      Metal4     1771.20            0.36              output stream data, bit 2
+``out_data[3]``   out    south      Metal4     1781.28            0.36              output stream data, bit 3
+``out_data[4]``   out    south      Metal4     1790.88            0.36              output stream data, bit 4
+``out_data[5]``   out    south      Metal4     1800.96            0.36              output stream data, bit 5
+``out_data[6]``   out    south      Metal4     1811.04            0.36              output stream data, bit 6
+``out_data[7]``   out    south      Metal4     1821.12            0.36              output stream data, bit 7
+``out_data[8]``   out    south      Metal4     1831.20            0.36              output stream data, bit 8
+``out_data[9]``   out    south      Metal4     1841.28            0.36              output stream data, bit 9
+``out_data[10]``  out    south      Metal4     1850.88            0.36              output stream data, bit 10
+``out_data[11]``  out    south      Metal4     1860.96            0.36              output stream data, bit 11
+``out_data[12]``  out    south      Metal4     1871.04            0.36              output stream data, bit 12
+``out_data[13]``  out    south      Metal4     1881.12            0.36              output stream data, bit 13
+``out_data[14]``  out    south      Metal4     1891.20            0.36              output stream data, bit 14
+``out_data[15]``  out    south      Metal4     1901.28            0.36              output stream data, bit 15
+``out_data[16]``  out    south      Metal4     1910.88            0.36              output stream data, bit 16
+``out_data[17]``  out    south      Metal4     1920.96            0.36              output stream data, bit 17
+``out_data[18]``  out    south      Metal4     1931.04            0.36              output stream data, bit 18
+``out_data[19]``  out    south      Metal4     1941.12            0.36              output stream data, bit 19
+``out_data[20]``  out    south      Metal4     1951.20            0.36              output stream data, bit 20
+``out_data[21]``  out    south      Metal4     1961.28            0.36              output stream data, bit 21
+``out_data[22]``  out    south      Metal4     1970.88            0.36              output stream data, bit 22
+``out_data[23]``  out    south      Metal4     1980.96            0.36              output stream data, bit 23
+``out_data[24]``  out    south      Metal4     1991.04            0.36              output stream data, bit 24
+``out_data[25]``  out    south      Metal4     2001.12            0.36              output stream data, bit 25
+``out_data[26]``  out    south      Metal4     2011.20            0.36              output stream data, bit 26
+``out_data[27]``  out    south      Metal4     2021.28            0.36              output stream data, bit 27
+``out_data[28]``  out    south      Metal4     2030.88            0.36              output stream data, bit 28
+``out_data[29]``  out    south      Metal4     2040.96            0.36              output stream data, bit 29
+``out_data[30]``  out    south      Metal4     2051.04            0.36              output stream data, bit 30
+``out_data[31]``  out    south      Metal4     2061.12            0.36              output stream data, bit 31
+``out_valid``     out    south      Metal4     2071.20            0.36              output stream valid
+``out_sop``       out    south      Metal4     2081.28            0.36              first word of a packet
+``out_eop``       out    south      Metal4     2090.88            0.36              last word of a packet
+``out_status``    out    south      Metal4     2100.96            0.36              status packet
+``out_ready``     in     south      Metal4     2111.04            0.36              output stream ready
+``clk``           in     west       Metal3     0.36               1215.90           core clock (153.6 MHz), scan clock in shift (25 MHz)
+``rst_n``         in     west       Metal3     0.36               668.64            asynchronous reset, active low
+``test_mode``     in     west       Metal3     0.36               658.98            test mode (reset bypass, SRAM enables held low)
+``scan_en``       in     west       Metal3     0.36               648.90            scan shift enable
+``scan_in[0]``    in     west       Metal3     0.36               638.82            scan chain 0 input
+``scan_out[0]``   out    west       Metal3     0.36               628.74            scan chain 0 output
+``scan_in[1]``    in     west       Metal3     0.36               618.66            scan chain 1 input
+``scan_out[1]``   out    west       Metal3     0.36               609.00            scan chain 1 output
+``scan_in[2]``    in     west       Metal3     0.36               598.92            scan chain 2 input
+``scan_out[2]``   out    west       Metal3     0.36               588.84            scan chain 2 output
+``scan_in[3]``    in     west       Metal3     0.36               578.76            scan chain 3 input
+``scan_out[3]``   out    west       Metal3     0.36               568.68            scan chain 3 output
+``scan_in[4]``    in     west       Metal3     0.36               559.02            scan chain 4 input
+``scan_out[4]``   out    west       Metal3     0.36               548.94            scan chain 4 output
+``scan_in[5]``    in     west       Metal3     0.36               538.86            scan chain 5 input
+``scan_out[5]``   out    west       Metal3     0.36               528.78            scan chain 5 output
+``scan_in[6]``    in     west       Metal3     0.36               518.70            scan chain 6 input
+``scan_out[6]``   out    west       Metal3     0.36               509.04            scan chain 6 output
+``scan_in[7]``    in     west       Metal3     0.36               498.96            scan chain 7 input
+``scan_out[7]``   out    west       Metal3     0.36               488.88            scan chain 7 output
+``scan_in[8]``    in     west       Metal3     0.36               478.80            scan chain 8 input
+``scan_out[8]``   out    west       Metal3     0.36               468.72            scan chain 8 output
+``scan_in[9]``    in     west       Metal3     0.36               458.64            scan chain 9 input
+``scan_out[9]``   out    west       Metal3     0.36               448.98            scan chain 9 output
+``scan_in[10]``   in     west       Metal3     0.36               438.90            scan chain 10 input
+``scan_out[10]``  out    west       Metal3     0.36               428.82            scan chain 10 output
+``scan_in[11]``   in     west       Metal3     0.36               418.74            scan chain 11 input
+``scan_out[11]``  out    west       Metal3     0.36               408.66            scan chain 11 output
+``scan_in[12]``   in     west       Metal3     0.36               399.00            scan chain 12 input
+``scan_out[12]``  out    west       Metal3     0.36               388.92            scan chain 12 output
+``scan_in[13]``   in     west       Metal3     0.36               378.84            scan chain 13 input
+``scan_out[13]``  out    west       Metal3     0.36               368.76            scan chain 13 output
+``scan_in[14]``   in     west       Metal3     0.36               358.68            scan chain 14 input
+``scan_out[14]``  out    west       Metal3     0.36               349.02            scan chain 14 output
+``scan_in[15]``   in     west       Metal3     0.36               338.94            scan chain 15 input
+``scan_out[15]``  out    west       Metal3     0.36               328.86            scan chain 15 output
+``VDD``           inout  over core  TopMetal1  100.24 to 3500.24  22.46 to 2358.94  core supply, also the SRAMs' array supply (35 straps, 4 um wide, 100 um pitch)
+``VSS``           inout  over core  TopMetal1  50.24 to 3450.24   22.05 to 2359.35  ground (35 straps, 4 um wide, 100 um pitch)
+================  =====  =========  =========  =================  ================  ==============================================================================
+
+Clock
+-----
+
+``clk`` drives one tree through the root buffer. There is no clock mux in
+the block. The tree has 371 clock gates (``sg13g2_slgcp_1``), one level on
+any path, whose test enable is ``scan_en``. The SRAM clock pins are not
+gated and are early leaves of the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow (1.08 V, 125 C)
+     - Fast (1.32 V, -40 C)
+     - Source
+   * - Mean register clock arrival
+     - 2.643 ns
+     - 1.143 ns
+     - sign-off, run 010 (slow); flow, commit 3952e1f (fast)
+   * - Latest register clock arrival
+     - 2.946 ns
+     - 1.278 ns
+     - flow, commit 3952e1f
+   * - SRAM clock pins, late arrival
+     - 1.543 to 1.958 ns
+     - 0.681 to 0.890 ns
+     - flow, commit 3952e1f
+   * - Register clock skew
+     - 0.276 ns (sign-off), 0.293 ns (flow)
+     - 0.157 ns
+     - sign-off, run 010; flow, commit 3952e1f
+   * - Port register skew
+     - 0.095 ns
+     -
+     - sign-off, run 010
+   * - Clock slew
+     - 65.6 ps
+     -
+     - sign-off, run 010
+   * - Load on the ``clk`` pin
+     - 11.4 to 11.7 fF
+     - 11.9 to 12.1 fF
+     - flow, commit 3952e1f
+
+The mean arrival is the clock's arrival at each register, midway between
+its early and late value, averaged over all registers. The port budgets
+are set against the register nearest that mean. To meet them, the chip's
+tree must balance the demodulator's launching flops and the framer's
+capturing flops to the mean arrival, so it takes the ``clk`` pin as a sink
+with 2.64 ns of insertion delay at slow and 1.14 ns at fast. The pin's load
+is one ``sg13g2_buf_8`` input 31 um inside the edge, and its wire.
+The constraints drive the pin with ``sg13g2_buf_2``.
+
+In scan shift the tester drives the same pin at 25 MHz. The shift
+constraints name this clock ``scan_clk`` with a period of 40 ns and time it
+through the same tree, so any switch between the system clock and the
+tester's clock belongs to the chip, outside the block.
+
+Port timing
+-----------
+
+Every budget is counted from the clock's arrival at the register at the
+mean arrival (``-reference_pin`` in the written SDC), with 0.2 ns of setup
+and 0.05 ns of hold uncertainty and 5% on-chip variation on cells and
+wires. Inputs are driven by ``sg13g2_buf_2`` and outputs loaded with 20 fF.
+An input budget is the time the chip may take from that clock edge to the
+block's pin, and an output budget the time the chip needs from the block's
+pin to its own capturing flop. The minimum budgets of 0.0 ns mean that an
+input must hold until that clock edge, and that the chip must accept an
+output that changes from that edge on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Mode
+     - Budget max / min (ns)
+     - Block's share (ns)
+   * - Input stream
+     - ``in_data``, ``in_valid``, ``in_sop``, ``in_eop``, ``in_cfg``
+     - func and shift
+     - input 2.6 / 0.0
+     - 3.71 to the first register
+   * - Input stream ready
+     - ``in_ready``
+     - func and shift
+     - output 3.3 / 0.0
+     - 3.01 from the last register
+   * - Output stream
+     - ``out_data``, ``out_valid``, ``out_sop``, ``out_eop``,
+       ``out_status``
+     - func and shift
+     - output 3.3 / 0.0
+     - 3.01 from the last register
+   * - Output stream ready
+     - ``out_ready``
+     - func and shift
+     - input 2.6 / 0.0
+     - 3.71 to the first register
+   * - Scan ports
+     - ``scan_in``, ``scan_out``
+     - func
+     - input 2.6 / 0.0, output 3.3 / 0.0
+     - as the stream ports
+   * - Scan ports
+     - ``scan_in``, ``scan_out``
+     - shift, 40 ns
+     - input 8.0 / 0.0, output 8.0 / 0.0
+     - 31.8
+   * - Reset
+     - ``rst_n``
+     - func
+     - 3.0 max delay to the synchronizer, no hold
+     -
+   * - Reset
+     - ``rst_n``
+     - shift
+     - 10.0 max delay to every clear, no hold
+     -
+
+In shift the stream ports keep their functional budgets against the scan
+clock. ``test_mode`` and ``scan_en`` are held by case analysis in each mode
+(both low in func, both high in shift) and are not timed.
+
+We timed the slacks below on the final database at both corners, with the
+constraints read after the extraction (flow, commit 3952e1f). Sign-off
+passed every port in both modes (sign-off, run 010).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Worst hold path
+   * - Input stream
+     - func
+     - +1.037
+     - +0.012
+     - ``in_sop`` to ``u_dispatch.beat_sop_q``
+   * - ``in_ready``
+     - func
+     - +1.587
+     - +0.295
+     - ``u_dispatch.in_ready_q``
+   * - Output stream
+     - func
+     - +1.500
+     - +0.184
+     - ``u_packer.out_data_q[9]``
+   * - ``out_ready``
+     - func
+     - +0.671
+     - +0.145
+     - ``out_ready`` to ``u_packer.credit_q[0]``
+   * - ``scan_in``
+     - shift
+     - +29.395
+     - +0.065
+     - ``scan_in[10]`` to its chain's first flop
+   * - ``scan_out``
+     - shift
+     - +29.559
+     - +0.222
+     - ``scan_out[8]`` from its chain's last flop
+   * - ``rst_n``
+     - func / shift
+     - +0.296 / +2.156
+     -
+     -
+
+The input hold at fast is the tightest figure at the ports. Sign-off read
+the same +0.012 ns on ``in_sop`` (sign-off, run 010). The flow's own report
+reads its constraints before the extraction and gives +0.063 ns there
+(flow, commit 3952e1f). Hold at slow is at least +0.201 ns on every port (flow,
+commit 3952e1f).
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It passes a two-stage
+synchronizer whose stages have no reset, so both its assertion and its
+release reach the block on a clock edge. The synchronized reset clears one
+reset register for each engine and one for the dispatcher and packer, and
+these drive the asynchronous clears of their regions. ``rst_n`` must stay
+low for at least four cycles of a running ``clk``. While it acts,
+``in_ready`` and ``out_valid`` are low, every control register is cleared,
+and the configuration returns to its reset values. Datapath registers keep
+their contents.
+
+After ``rst_n`` rises, the first stage takes it on the next rising edge,
+the second stage on the edge after, the reset registers release on the
+third edge and ``in_ready`` goes high on the fourth. Where ``rst_n`` rises
+inside the first stage's setup window, all of this comes one edge later,
+so ``in_ready`` is high within five cycles, which the testbench checks.
+The interface specification allows the release three to four edges after
+the pin rises.
+
+With ``test_mode`` high the synchronizer and the reset registers are
+bypassed, and ``rst_n`` acts on the clears directly. ``in_ready`` then
+rises within two cycles of the release. Test mode also holds every SRAM
+enable low. Both ``test_mode`` and ``scan_en`` must be low in functional
+operation.
+
+Scan
+----
+
+Every flop but the two synchronizer stages is a scan flop, 38,107 in all
+(``sg13g2_sdfrbpq_1``, of which repair sized 1,411 up to
+``sg13g2_sdfrbpq_2``, flow, commit 3952e1f), stitched by placement into 16
+chains. Each chain runs east along the lower half of a horizontal band of
+the die and back west along its upper half, so both its ends are near the
+scan pins on the west edge. Chain 0 takes the northmost band. No chain
+inverts, and there are no lock-up latches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains (``scan_in[k]`` to ``scan_out[k]``)
+     - Flops each
+   * - 3, 6, 9, 12, 15
+     - 2,381
+   * - 0 to 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - 2,382
+
+The lengths were counted on the final netlist by
+``flow/scripts/check_scan_chains.py`` (flow, commit 3952e1f). A load takes
+2,382 shift cycles, 95.3 us at 25 MHz.
+
+For shift the tester holds ``test_mode`` and ``scan_en`` high and
+``rst_n`` high. ``scan_en`` drives every flop's scan enable and opens every
+clock gate through its test enable. ``test_mode`` bypasses the reset
+synchronizer and holds the SRAM enables low, so shift never writes a
+macro. After a reset with ``test_mode`` high, 1,524 of the scan flops
+unload a known value and the rest are unknown until loaded (flow, commit
+3952e1f).
+
+The two synchronizer stages (``u_reset_sync.sync_stage1`` and
+``sync_stage2``) stay plain flops and are on no chain. In test mode their
+output is bypassed, so they never reach a scan flop's clear. The SRAMs are
+not covered by scan, and their BIST inputs are tied inactive, so the
+macros have no test access from the block's pins.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are vertical TopMetal1 straps over the whole core, 35
+of each net, 4 um wide, one strap of each net every 100 um (``VSS`` from
+x = 50.24 um, ``VDD`` from x = 100.24 um). Via stacks join them to the
+Metal1 rails of every row. Over each SRAM, Metal5 straps cross the
+macros' Metal4 supply pins and join the TopMetal1 straps. The SRAMs' array
+supply (``VDDARRAY!``) is on ``VDD``.
+
+The block draws 373.9 mW on the testbench workload at the signed-off
+period (sign-off, run 010). With ideal supplies at every TopMetal1 strap,
+the static drop is 0.117% per rail (sign-off, run 010). Of the 3% allowed
+per rail, the block therefore uses 0.117%, and the chip's grid from its
+pads to the straps may take the remaining 2.88% (31 mV at 1.08 V). The
+chip must join its TopMetal2 grid to every strap of both nets along its
+length, because the figure assumes every strap is fed.
+
+What the chip must keep
+-----------------------
+
+- TopMetal2 over the block belongs to the chip, for its grid and its
+  routing. The block uses Metal1 to Metal5 for signals and TopMetal1 for
+  supply only, and nothing of the chip may enter those layers inside the
+  outline.
+- The core stands 30.24 um inside the die edge on the west and east and
+  22.68 um on the south and north. That band holds only pin wires and the
+  ends of the straps, no cells. Signal pins are on the die edge and are
+  reached from outside the outline, on Metal4 from the south and Metal3
+  from the west. The north and east edges have no pins.
+- The block has fill cells in its rows but no metal fill. Its design rule
+  check ran without the density rules and without the kit's extra rules
+  (sign-off, run 010). The chip's metal fill covers the block, and density
+  is checked on the chip after that fill.
+- The flow and sign-off timed the block at the corners below, and each
+  view is made at the same corner and parasitics. The kit's extraction
+  rules are nominal only, so routed capacitance is scaled by 1.12 for the
+  slow corner and 0.88 for the fast one, with resistance nominal at both
+  (run 009). The chip should time the block's SPEF the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Cells
+     - SRAM
+     - Parasitics
+   * - Liberty, slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - capacitance x 1.12, resistance x 1.0
+   * - Liberty, fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - capacitance x 0.88, resistance x 1.0
+   * - SPEF
+     -
+     -
+     - nominal extraction, via resistance from the technology LEF
+   * - SDC
+     -
+     -
+     - functional (``clk``, 6.51 ns) and shift (``scan_clk``, 40 ns)
+   * - LEF abstract, GDS, netlist
+     -
+     -
+     - none
+
+The committed constraints take their port reference from the sign-off
+command's clock arrival procedure. The functional SDC that the flow writes
+holds the chosen reference register by name and needs nothing else.
+
+What was run and what was not
+-----------------------------
+
+Run 010 ran the whole sign-off in both modes and passed all 29 checks
+that apply: DRC with the kit's deck, LVS, timing at both corners with the
+scaled parasitics, clocks, electrical rules, the comparison with the RTL,
+power and static drop, and the testbench and mutants. Our own checks passed on
+the same database: the group loop, four-state reset, floorplan, stage,
+clock tree, both port checks, and the scan chain trace with a shift
+simulation of the final netlist.
+
+Not run:
+
+- The kit's extra DRC rules and the density rules.
+- Metal fill.
+- Test patterns and fault coverage. Only the chains and the shift were
+  checked.
+- Timing of a capture cycle (``test_mode`` high, ``scan_en`` low). No mode
+  of its own covers it. We expect capture at the shift clock's 40 ns.
+- Crosstalk, current density and dynamic drop.
+- A check of the Liberty and LEF views against the layout. They are built
+  by ``make views``, which is new.
+
+Figures that rest on a typical or abstract model:
+
+- Power and static drop are at the kit's typical corner (1.2 V, 25 C), the
+  sign-off command's default, with the SRAM's typical Liberty. The drop
+  stops at the SRAMs' Metal4 supply pins of their LEF abstract, so the
+  drop inside the macros is not counted.
+- SRAM timing comes from the macro's Liberty at slow and fast. The fast
+  view is characterized at -55 C where the cells' is at -40 C.
+- Both corners' parasitics are scalings of the nominal extraction, since
+  the kit's extraction rules are nominal only.
+- The sky130 reference synthesis rests on a typical-only SRAM view. It is
+  not part of this block.
