@@ -107,3 +107,21 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - 4 gcells
      - 0
      - 236,627
+   * - 011
+     - 3952e1f
+     - design rules with the kit's extra rules, on run 010's layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (deck with extra rules)
+     - 236,627
+   * - 012
+     - 60920bf
+     - final and GDS, sign-off slack, flow against sign-off
+     - +0.055 (sign-off)
+     - 0
+     - +0.079 (fast, sign-off)
+     - 39 gcells
+     - 0
+     - 235,251
