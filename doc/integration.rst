@@ -13,12 +13,11 @@ abstract, Liberty timing models at the slow and the fast corner, the final
 netlist, the SPEF and the SDC. The LEF abstract and both Liberty models are
 also committed under ``views/``.
 
-The figures below come from run 010 (commit 1da3901) and from the flow of
-commit 3952e1f, which rebuilds the same layout with the same figures. Each
-names its source: "sign-off, run 010" for the sign-off command, and "flow,
-commit 3952e1f" for the flow's reports and for our timing of the flow's
-final database with its own corners and scaled extraction. The release run
-will replace them.
+The figures below are those of the release layout, built by the flow of
+commit 60920bf. Each names its source: "sign-off, run 013" for the sign-off
+command on that layout, "flow, run 012" for the flow's reports of it, and
+"run 010" for the few that were measured on the layout before the reset
+trees changed and were not measured again.
 
 Pins
 ----
@@ -36,7 +35,7 @@ about 10 um. Edge pins are 0.2 x 0.72 um, with the long side across the
 edge.
 
 The table is generated from the final DEF by ``scripts/pin_table.py``
-(flow, commit 3952e1f). Positions are the centres of the pin shapes from
+(flow, run 012; the pins have not moved since the floorplan was frozen). Positions are the centres of the pin shapes from
 the die's lower left corner. The pins were frozen at the floorplan, so the
 floorplan DEF gives the same places.
 
@@ -165,41 +164,41 @@ gated and are early leaves of the tree.
      - Fast (1.32 V, -40 C)
      - Source
    * - Mean register clock arrival
-     - 2.643 ns
-     - 1.143 ns
-     - sign-off, run 010 (slow); flow, commit 3952e1f (fast)
+     - 2.406 ns
+     - 1.021 ns
+     - sign-off, run 013
    * - Latest register clock arrival
-     - 2.946 ns
-     - 1.278 ns
-     - flow, commit 3952e1f
+     - 2.709 ns
+     - 1.173 ns
+     - flow, run 012
    * - SRAM clock pins, late arrival
-     - 1.543 to 1.958 ns
-     - 0.681 to 0.890 ns
-     - flow, commit 3952e1f
+     - 1.212 to 1.780 ns
+     - 0.501 to 0.767 ns
+     - flow, run 012
    * - Register clock skew
-     - 0.276 ns (sign-off), 0.293 ns (flow)
-     - 0.157 ns
-     - sign-off, run 010; flow, commit 3952e1f
+     - 0.283 ns (sign-off), 0.294 ns (flow)
+     - 0.162 ns
+     - sign-off, run 013; flow, run 012
    * - Port register skew
-     - 0.095 ns
+     - 0.110 ns
+     - 0.060 ns
+     - sign-off, run 013
+   * - Clock slew (typical corner)
+     - 56.6 ps
      -
-     - sign-off, run 010
-   * - Clock slew
-     - 65.6 ps
-     -
-     - sign-off, run 010
+     - sign-off, run 013
    * - Load on the ``clk`` pin
      - 11.4 to 11.7 fF
      - 11.9 to 12.1 fF
-     - flow, commit 3952e1f
+     - run 010
 
 The mean arrival is the clock's arrival at each register, midway between
 its early and late value, averaged over all registers. The port budgets
 are set against the register nearest that mean. To meet them, the chip's
 tree must balance the demodulator's launching flops and the framer's
 capturing flops to the mean arrival, so it takes the ``clk`` pin as a sink
-with 2.64 ns of insertion delay at slow and 1.14 ns at fast. The pin's load
-is one ``sg13g2_buf_8`` input 31 um inside the edge, and its wire.
+with 2.41 ns of insertion delay at slow and 1.02 ns at fast. The pin's load
+is one ``sg13g2_buf_8`` input inside the edge, and its wire.
 The constraints drive the pin with ``sg13g2_buf_2``.
 
 In scan shift the tester drives the same pin at 25 MHz. The shift
@@ -274,9 +273,10 @@ In shift the stream ports keep their functional budgets against the scan
 clock. ``test_mode`` and ``scan_en`` are held by case analysis in each mode
 (both low in func, both high in shift) and are not timed.
 
-We timed the slacks below on the final database at both corners, with the
-constraints read after the extraction (flow, commit 3952e1f). Sign-off
-passed every port in both modes (sign-off, run 010).
+Sign-off passed every port in both modes on the release layout (sign-off,
+run 013). Its output figures, and bounds for the inputs, are below. The
+inputs have no check of their own in the sign-off report, so their bound
+is the worst setup or hold of the whole block in that mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -285,48 +285,36 @@ passed every port in both modes (sign-off, run 010).
      - Mode
      - Setup, slow (ns)
      - Hold, fast (ns)
-     - Worst hold path
-   * - Input stream
+     - Worst path
+   * - Outputs (stream, ``in_ready``, ``scan_out``)
      - func
-     - +1.037
-     - +0.012
-     - ``in_sop`` to ``u_dispatch.beat_sop_q``
-   * - ``in_ready``
-     - func
-     - +1.587
-     - +0.295
+     - +1.067
+     - +0.200
+     - setup to ``scan_out[5]``, hold to ``out_data[22]``
+   * - Outputs
+     - shift
+     - +29.857
+     - +0.200
+     - as above
+   * - ``in_ready``, hold at slow
+     - func and shift
+     -
+     - +0.602 (slow)
      - ``u_dispatch.in_ready_q``
-   * - Output stream
+   * - Inputs
      - func
-     - +1.500
-     - +0.184
-     - ``u_packer.out_data_q[9]``
-   * - ``out_ready``
-     - func
-     - +0.671
-     - +0.145
-     - ``out_ready`` to ``u_packer.credit_q[0]``
-   * - ``scan_in``
+     - at least +0.055
+     - at least +0.079
+     - the block's worst setup and hold
+   * - Inputs
      - shift
-     - +29.395
-     - +0.065
-     - ``scan_in[10]`` to its chain's first flop
-   * - ``scan_out``
-     - shift
-     - +29.559
-     - +0.222
-     - ``scan_out[8]`` from its chain's last flop
-   * - ``rst_n``
-     - func / shift
-     - +0.296 / +2.156
-     -
-     -
+     - at least +3.285
+     - at least +0.079
+     - the block's worst setup and hold
 
-The input hold at fast is the tightest figure at the ports. Sign-off read
-the same +0.012 ns on ``in_sop`` (sign-off, run 010). The flow's own report
-reads its constraints before the extraction and gives +0.063 ns there
-(flow, commit 3952e1f). Hold at slow is at least +0.201 ns on every port (flow,
-commit 3952e1f).
+In run 010's layout the input hold at fast was the tightest port figure,
++0.012 ns on ``in_sop``. The flow now reads the port budgets as sign-off
+does and repairs hold on them with the same figures (run 012).
 
 Reset
 -----
@@ -360,7 +348,7 @@ Scan
 
 Every flop but the two synchronizer stages is a scan flop, 38,107 in all
 (``sg13g2_sdfrbpq_1``, of which repair sized 1,411 up to
-``sg13g2_sdfrbpq_2``, flow, commit 3952e1f), stitched by placement into 16
+``sg13g2_sdfrbpq_2`` in run 010's layout and 1,331 in the release layout), stitched by placement into 16
 chains. Each chain runs east along the lower half of a horizontal band of
 the die and back west along its upper half, so both its ends are near the
 scan pins on the west edge. Chain 0 takes the northmost band. No chain
@@ -377,7 +365,7 @@ inverts, and there are no lock-up latches.
      - 2,382
 
 The lengths were counted on the final netlist by
-``flow/scripts/check_scan_chains.py`` (flow, commit 3952e1f). A load takes
+``flow/scripts/check_scan_chains.py`` on the release netlist (flow, run 012). A load takes
 2,382 shift cycles, 95.3 us at 25 MHz.
 
 For shift the tester holds ``test_mode`` and ``scan_en`` high and
@@ -385,8 +373,8 @@ For shift the tester holds ``test_mode`` and ``scan_en`` high and
 clock gate through its test enable. ``test_mode`` bypasses the reset
 synchronizer and holds the SRAM enables low, so shift never writes a
 macro. After a reset with ``test_mode`` high, 1,524 of the scan flops
-unload a known value and the rest are unknown until loaded (flow, commit
-3952e1f).
+unload a known value and the rest are unknown until loaded (run 010's
+netlist; the RTL and the scan stitching are unchanged).
 
 The two synchronizer stages (``u_reset_sync.sync_stage1`` and
 ``sync_stage2``) stay plain flops and are on no chain. In test mode their
@@ -404,11 +392,12 @@ Metal1 rails of every row. Over each SRAM, Metal5 straps cross the
 macros' Metal4 supply pins and join the TopMetal1 straps. The SRAMs' array
 supply (``VDDARRAY!``) is on ``VDD``.
 
-The block draws 373.9 mW on the testbench workload at the signed-off
-period (sign-off, run 010). With ideal supplies at every TopMetal1 strap,
-the static drop is 0.117% per rail (sign-off, run 010). Of the 3% allowed
-per rail, the block therefore uses 0.117%, and the chip's grid from its
-pads to the straps may take the remaining 2.88% (31 mV at 1.08 V). The
+The block draws 376.2 mW on the testbench workload at the signed-off
+period, at the typical corner (sign-off, run 013). With ideal supplies at
+every TopMetal1 strap, the static drop is 0.125% on ``VDD`` and 0.134% on
+``VSS`` (1.6 mV, sign-off, run 013). Of the 3% allowed per rail, the block
+therefore uses 0.134%, and the chip's grid from its pads to the straps may
+take the remaining 2.87% (31 mV at 1.08 V). The
 chip must join its TopMetal2 grid to every strap of both nets along its
 length, because the figure assumes every strap is fed.
 
@@ -425,9 +414,10 @@ What the chip must keep
   reached from outside the outline, on Metal4 from the south and Metal3
   from the west. The north and east edges have no pins.
 - The block has fill cells in its rows but no metal fill. Its design rule
-  check ran without the density rules and without the kit's extra rules
-  (sign-off, run 010). The chip's metal fill covers the block, and density
-  is checked on the chip after that fill.
+  check at the release runs without the density rules and without the
+  kit's extra rules (sign-off, run 013). The chip's metal fill covers the block, and density
+  is checked on the chip after that fill. The kit's extra rules ran once,
+  on run 010's layout, and found nothing (run 011).
 - The flow and sign-off timed the block at the corners below, and each
   view is made at the same corner and parasitics. The kit's extraction
   rules are nominal only, so routed capacitance is scaled by 1.12 for the
@@ -449,10 +439,11 @@ What the chip must keep
      - ``sg13g2_stdcell_fast_1p32V_m40C``
      - ``fast_1p32V_m55C``
      - capacitance x 0.88, resistance x 1.0
-   * - SPEF
+   * - SPEF, ``tpd_slow.spef`` / ``tpd_fast.spef``
      -
      -
-     - nominal extraction, via resistance from the technology LEF
+     - maximum / minimum RC: capacitance x 1.12 / x 0.88, resistance x 1.0,
+       via resistance from the technology LEF
    * - SDC
      -
      -
@@ -462,32 +453,39 @@ What the chip must keep
      -
      - none
 
-The committed constraints take their port reference from the sign-off
-command's clock arrival procedure. The functional SDC that the flow writes
-holds the chosen reference register by name and needs nothing else.
+The project's constraints take their port reference from the sign-off
+command's clock arrival procedure. The hand-off SDC of each mode, written
+by ``make views``, holds the chosen reference register by name and needs
+nothing else. It is written with both corners loaded, so its register is
+the one nearest the mean arrival at both, where sign-off picks one at each
+corner; ``make model-timing`` shows what that and the model's own clock
+reference change at the ports.
 
 What was run and what was not
 -----------------------------
 
-Run 010 ran the whole sign-off in both modes and passed all 29 checks
-that apply: DRC with the kit's deck, LVS, timing at both corners with the
-scaled parasitics, clocks, electrical rules, the comparison with the RTL,
-power and static drop, and the testbench and mutants. Our own checks passed on
-the same database: the group loop, four-state reset, floorplan, stage,
-clock tree, both port checks, and the scan chain trace with a shift
-simulation of the final netlist.
+Run 013 is the release run: ``make signoff`` from a clean checkout, which
+builds the block and its views from empty, runs the whole sign-off in both
+modes with the release bars (DRC with the kit's deck, LVS, timing at three
+corners with the scaled parasitics, clocks, electrical rules, the
+comparison with the RTL, power and static drop, the testbench, mutants, the
+planted clock gate fault, and the committed views against the rebuilt
+ones), and our own checks: the view check, the group loop, four-state
+reset, the clock gate bench, floorplan, stage, clock tree, both port
+checks, and the scan chain trace with a shift simulation of the final
+netlist. Its verdict is in the README and its record in ``runs/``.
 
 Not run:
 
-- The kit's extra DRC rules and the density rules.
+- The density rules. The kit's extra DRC rules ran once, on run 010's
+  layout (run 011).
 - Metal fill.
 - Test patterns and fault coverage. Only the chains and the shift were
   checked.
 - Timing of a capture cycle (``test_mode`` high, ``scan_en`` low). No mode
   of its own covers it. We expect capture at the shift clock's 40 ns.
 - Crosstalk, current density and dynamic drop.
-- A check of the Liberty and LEF views against the layout. They are built
-  by ``make views``, which is new.
+- A timing model check beyond the port slacks of ``make model-timing``.
 
 Figures that rest on a typical or abstract model:
 

@@ -125,3 +125,12 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - 39 gcells
      - 0
      - 235,251
+   * - 013
+     - 5ab2574
+     - release: figures recorded, whole sign-off with the release bars
+     - +0.055 (sign-off)
+     - 0
+     - +0.079 (fast, sign-off)
+     - 39 gcells (run 012)
+     - 0 (router); deck in the release run
+     - 235,251

@@ -11,68 +11,106 @@ Hadamard transform with seven two-port 256 x 32 SRAMs, take alternate
 frames. The design was first built on sky130, which is kept as a synthesized
 reference.
 
-![placed layout](runs/layout.png)
+This is release 1.0 of the block. The chip is handed GDS, a LEF abstract,
+Liberty timing models at the slow and fast corners, netlists, SPEF and SDC,
+all written by `make views` from the routed database; the abstract and the
+timing models are also committed under [views/](views/README.rst), and
+[doc/integration.rst](doc/integration.rst) gives what the chip needs to know.
+
+![placed block](runs/placed.png)
+
+The placed block (run 012, `make placed-picture`): engine 0 in blue with its
+seven SRAMs on the west edge, engine 1 in orange with its seven on the east
+edge, the dispatcher, parser and packer in the south band in green, and the
+stream pins in red at the middle of the south edge.
 
 ## Targets and results
 
-Figures are from run 010 (`runs/010-signoff-pass.rst`), the routed block
-of commit 1da3901: the sign-off command's figures where it gives one, else
-the flow's own reports of the same database, marked (flow).
+Figures are from the release layout, built by the flow of commit 60920bf
+and unchanged at the release commit 5ab2574: the sign-off command's
+figures recorded in run 013 where it gives one, else the flow's own reports
+of the same database (run 012), marked (flow).
 
 | Target (slow corner, 1.08 V, 125 C; hold also at fast) | Limit | Result |
 |---|---|---|
-| Core clock, setup with 5% OCV and 0.2 ns uncertainty | 6.51 ns, WNS >= 0 | +0.043 ns |
-| Hold with 50 ps uncertainty, slow / fast | >= 0 | +0.196 / +0.012 ns |
-| Input / output delay | 2.6 / 3.3 ns from the mean clock arrival | met (sdc, slack); port register skew 0.095 ns |
-| Insertion delay | 3.0 ns or less | 2.64 ns (mean register clock arrival at slow); 2.946 ns latest (flow) |
-| SRAM clock lead over the flops | 0.5 ns or more (design review R5) | 0.695 ns (flow) |
+| Core clock, setup with 5% OCV and 0.2 ns uncertainty | 6.51 ns, WNS >= 0 | +0.055 ns |
+| Hold with 50 ps uncertainty, slow / fast | >= 0 | +0.262 / +0.079 ns |
+| Input / output delay | 2.6 / 3.3 ns from the mean clock arrival | met (slack); port register skew 0.110 ns |
+| Insertion delay | 3.0 ns or less | 2.41 ns (mean register clock arrival at slow); 2.709 ns latest (flow) |
+| SRAM clock lead over the flops | 0.5 ns or more (design review R5) | 0.636 ns (flow) |
 | Starting utilization, scan flops counted | 62% | 62.1% (core 3511.68 x 2336.04 um, die 3572.16 x 2381.40 um) |
-| Static IR drop per rail | 3% or less | 0.12% (1.4 mV), supplies ideal at the block's TopMetal1 pins |
+| Die area (frozen outline) | 8,506,742 um2 or less | 8,506,741.8 um2 |
+| Power, testbench workload, typical corner | none | 376.2 mW |
+| Static IR drop per rail | 3% or less | 0.13% (1.6 mV), supplies ideal at the block's TopMetal1 pins |
 | Group loop, first read to last extrinsic write | 40 cycles or less | 40 (column groups), 26 (row groups), every code pair |
 | Frame interval, four iterations, early stop off | 675 cycles or less | 563 cycles (testbench workload) |
 | Frame decode, one engine, four iterations | 1,350 cycles or less | 1,193 cycles |
 | Synthesized cells | 230,000 (locked ceiling) | 175,030, of which 38,109 flops and 14 SRAMs |
-| Router violations, antennas, DRC, LVS | 0 | 0, 0, 0 (kit deck without its extra rules), LVS clean |
-| Mutants caught, all / control | 85% / 70% | 100% / 80% |
-| Line and branch coverage | 90% | passed |
-
+| Router violations, antennas, DRC, LVS | 0 | 0, 0 (flow); DRC and LVS: in the release run (run 013) |
+| Mutants caught, all / control | 85% / 70% | 100% / 80% (run 010; RTL and bench unchanged) |
+| Line and branch coverage | 90% | passed (run 010) |
 
 ## Status
 
-The block is **signed off**: `make signoff` on commit 1da3901's flow gave
-SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record
-not applicable), in both modes, and every own check passed (run 010).
-`signoff/pending` is empty.
+The block is **not signed off yet** at this commit. The release run (run
+013: `make signoff` from a clean checkout of commit 5ab2574, with the
+release bars and every own check) is under way, and its verdict will be
+added here. On the release layout the sign-off command has passed the
+lock, rebuilt, design, size, placement, routing, slack, clocks, power,
+IR, constraint, exception and SDC groups (run 013), the kit's extra rules
+passed on the layout before it (run 011), and every own check passed in
+the first release attempt. `signoff/pending` is empty.
 
 RTL freeze: commit cdce043. From there on an RTL change needs a reason from
 a report, a review or a failing test. The outline is frozen with it: die
 3572.16 x 2381.40 um, core 3511.68 x 2336.04 um, stream pins on the south
-edge in the order of `flow/tpd/pins_south.txt`.
+edge in the order of `flow/tpd/pins_south.txt`. The locked limits hold the
+die area as a goal, which the outline meets.
 
-Closed: every check of the sign-off command (run 010); port checks 1 and 2
-(`scripts/port_check_sky130.sh`, `scripts/port_check_ihp.py`); the group
-loop, four-state reset, floorplan, stage, clock tree and scan shift checks.
+Closed in this release:
+
+- The kit's extra design rules ran once on run 010's layout and found no
+  marker (run 011). Density is the chip's, after its fill.
+- The flow times each mode and corner as sign-off does: hold agrees within
+  1.3 ps everywhere, setup at typical and fast within 10 ps (run 012).
+- Each of the engines' and the port side's reset nets is a designed tree
+  whose cells all survive to the routed block, with recovery +0.675 ns at
+  slow (run 012; `make reset-report`).
+- The engine clock gate held open is caught by the clock gate bench, and is
+  planted as a fault that sign-off runs; the packer register without reset
+  is proved equivalent (`doc/verification.rst`).
+- The plan gives the synthesized size by unit (`doc/plan.rst`, Synthesized
+  size).
+- The views are built by `make views`, checked against each other and the
+  DEF by `make check-views` in CI, and the committed abstract and models
+  are held to the rebuilt ones by sign-off's rebuilt check.
 
 Open and known limits:
 
-- The sign-off's design rule check ran without the kit's extra rules and
-  without density (the configuration's decks setting, over 10,000 cells).
-- The flow reads port hold at fast about 50 ps better than sign-off
-  (+0.063 against +0.012 ns), because it picks the port budgets' reference
-  register with both corners loaded (run 010).
+- Setup at slow: the flow reads 23.5 ps less than sign-off in functional
+  mode and 16.0 ps less in shift (run 012), against a goal of 10 ps. All of
+  it comes from the router's extraction, which differs from sign-off's on
+  the same rules; with sign-off's parasitics the flow agrees within 0.4 ps.
+  The error is on the safe side.
+- Two control mutants stay survivors: extra extrinsic reads in the first
+  pass (the proof stops at the SRAM pins) and an extra row-pass store load
+  (the proof ran out of budget). Neither reaches a port (`doc/verification.rst`).
+  The sign-off count stays at 16 of 20 control mutants, since it neither
+  reads the proofs nor runs the clock gate bench.
+- The repair still adds repeaters on the long branches of the engines'
+  reset trees: 31 buffers deep at most, in chains of up to 13 (run 012).
+- The extra design rules were not run again on the release layout, whose
+  reset trees and repair cells differ from run 010's.
 - The block synthesizes to 175,030 cells, above the 150,000 cells known to
   fit the sign-off machine at 130 nm (design review R6): the sign-off
-  command runs with `-j 2`, which took about 2.3 hours in run 010.
-- The reset net to the engines is built from the repair's buffer chains.
-- Mutants: 30 of 30 over all modules and 16 of 20 in control logic. The
-  four control survivors change no port within the specification
-  (`doc/verification.rst`).
+  command runs with `-j 2` and takes over two hours.
+- `ENGINE_ID` of `tpd_engine` is still unused behind a lint waiver; it goes
+  with the next RTL change that has a reason of its own.
 - IR drop assumes ideal supplies at the block's TopMetal1 pins; the chip's
   grid above them adds its drop.
-- The sky130 reference figures (185,227 cells, 1.73 mm2 of cells and
+- The sky130 reference figures (184,636 cells, 1.73 mm2 of cells and
   2.67 mm2 of SRAM) are estimates, because the sky130 SRAM has a typical
-  view only.
-
+  view only (port check 1 of run 013).
 
 ## Building and testing
 
@@ -85,9 +123,13 @@ installed kits (IHP SG13G2, and sky130 for the reference synthesis).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing test: model self-checks and case files, sign-off of function (lock, design, bench, coverage, mutants), the group loop, the flow at full size to the GDS, the stage check against `signoff/pending`, the floorplan check, early sign-off on the placed design, and equivalence of the final netlist with the RTL |
+| `make ci` | the landing test: model self-checks and case files, sign-off of function (lock, design, bench, coverage, mutants), the group loop, the flow at full size to the GDS, the views with their check and sign-off's rebuilt check, the stage check against `signoff/pending`, the floorplan check, early sign-off on the placed design, and equivalence of the final netlist with the RTL |
 | `make gds` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, post-route repair, fill and GDS into `build/tpd/` |
-| `make signoff` | the block to its GDS, the sign-off command and the project's own checks (outside CI) |
+| `make signoff` | the block to its GDS and views, the sign-off command with the release bars, and the project's own checks (outside CI) |
+| `make views` | the hand-off views into `build/tpd/views/`; `make views-commit` copies the abstract and the timing models into `views/` |
+| `make check-views` | the views against each other and the DEF (`check-views-fault` shows it failing on a moved and a removed pin) |
+| `make timing-report`, `make reset-report` | the final block in each mode at each corner, timed as sign-off does, and its reset trees |
+| `make clock-gate-bench` | each engine's gated clock stops while idle and runs while it decodes |
 | `bash scripts/run_bench.sh` | the twelve testbench runs in Verilator |
 | `bash scripts/check_loop.sh` | the group loop of every code pair in both passes, against 40 cycles |
 | `python3 model/gen_cases.py` | regenerates the testbench cases from the reference model |
@@ -102,4 +144,6 @@ that made it.
 - [doc/engine_schedule.rst](doc/engine_schedule.rst): cycle tables of a row group and a column group
 - [doc/design_review.rst](doc/design_review.rst): review findings and what covers each
 - [doc/verification.rst](doc/verification.rst): testbench runs, own checks and their limits
+- [doc/integration.rst](doc/integration.rst): pins, clock, port budgets, reset, scan, power and what the chip must keep
+- [views/README.rst](views/README.rst): the hand-off views and what the timing models leave out
 - [runs/runs.rst](runs/runs.rst): every run that decided something
