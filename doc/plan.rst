@@ -198,6 +198,16 @@ reached every register. ``test_mode`` bypasses the synchronizer and the reset
 registers, so that scan test controls the reset directly. The synchronizer's flops are kept out of
 the scan chains.
 
+Each reset register drives its region's clears through a tree that the
+flow builds at placement (``flow/tpd/reset_tree.tcl``): the register and
+its test-mode gate move to the middle of the pins they reset, and clusters
+of 8 pins are joined by halving up to one buffer beside the gate. The
+trees' cells are kept from the repair, which adds repeaters on the long
+branches only. On the release layout the engines' trees are 31 and 24
+buffers deep and the port side's 5, recovery is met by 0.675 ns at slow,
+and the release reaches both engines' registers within 3.86 ns of each
+other at slow (run 012, ``make reset-report``).
+
 Clock gates are instantiated through ``tpd_clock_gate`` for each engine's
 logic, each corner-turn bank, the transform's A store, the result buffers
 and the packer, with one level of gating on any path to keep the insertion

@@ -174,6 +174,9 @@ below on the current RTL.
      - 2,020
      - 7,313
 
+The sign-off configuration plants the held-open enable as a fault
+(``clock_gate_enable``), so every whole sign-off shows that
+``make clock-gate-bench`` passes on the design and fails on the fault.
 With the gate enable held at 1 the testbench stops at the first idle check
 (``engine 0 clock ran while idle``), and with the enable reduced to the
 waiting buffers it stops 12 cycles after the first frame
