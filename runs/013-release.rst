@@ -65,5 +65,28 @@ the model's figure is the one the chip sees.
 Verdict
 -------
 
-The release run was still running when this record was written; its
-verdict and report lines are added when it ends.
+The release run did not end within the session: it was stopped after 70
+minutes, with the design rule check and the mutants still running. The
+groups that had ended all passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 37 s
+   PASS  structure    6 of 6 items passed, 110 s
+   PASS  crossings    4 of 4 items passed, 397 s
+   PASS  equiv        6 of 6 items passed, 1122 s
+   PASS  placement    3 of 3 items passed, 1250 s
+   PASS  lvs          10 of 10 items passed, 2226 s
+
+With the record run above and an ``--only electrical`` run on a bit-equal
+build of the same layout (``PASS electrical 19 of 19 items passed``), every
+group of the sign-off command has passed on the release layout except drc,
+antenna, grid, macros, corners, parasitics, bench, coverage, gatesim, rtl,
+mutants, goals, faults and record, which were not reached. The planted
+clock gate fault passed alone (``--only faults``, 3 s). There is no
+SIGNOFF PASS for release 1.0 yet: the next step is the same release run
+given its full two to three hours.

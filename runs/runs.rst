@@ -127,7 +127,7 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - 235,251
    * - 013
      - 5ab2574
-     - release: figures recorded, whole sign-off with the release bars
+     - release: figures recorded; release run stopped before drc and mutants
      - +0.055 (sign-off)
      - 0
      - +0.079 (fast, sign-off)

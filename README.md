@@ -46,20 +46,24 @@ of the same database (run 012), marked (flow).
 | Frame interval, four iterations, early stop off | 675 cycles or less | 563 cycles (testbench workload) |
 | Frame decode, one engine, four iterations | 1,350 cycles or less | 1,193 cycles |
 | Synthesized cells | 230,000 (locked ceiling) | 175,030, of which 38,109 flops and 14 SRAMs |
-| Router violations, antennas, DRC, LVS | 0 | 0, 0 (flow); DRC and LVS: in the release run (run 013) |
+| Router violations, antennas, DRC, LVS | 0 | 0, 0 (flow); LVS clean (run 013); DRC not reached in run 013 |
 | Mutants caught, all / control | 85% / 70% | 100% / 80% (run 010; RTL and bench unchanged) |
 | Line and branch coverage | 90% | passed (run 010) |
 
 ## Status
 
-The block is **not signed off yet** at this commit. The release run (run
-013: `make signoff` from a clean checkout of commit 5ab2574, with the
-release bars and every own check) is under way, and its verdict will be
-added here. On the release layout the sign-off command has passed the
-lock, rebuilt, design, size, placement, routing, slack, clocks, power,
-IR, constraint, exception and SDC groups (run 013), the kit's extra rules
-passed on the layout before it (run 011), and every own check passed in
-the first release attempt. `signoff/pending` is empty.
+The block is **not signed off** at this commit. The release run (run 013:
+`make signoff` from a clean checkout of commit 5ab2574, with the release
+bars and every own check) was stopped before its end, with the design rule
+check and the mutants still running. On the release layout the sign-off
+command has passed lock, rebuilt, design, size, structure, crossings,
+equivalence with the RTL, placement, LVS, routing, slack, clocks,
+electrical, power, IR, constraint, exception and SDC groups (run 013), the
+kit's extra rules passed on the layout before it (run 011), and every own
+check passed in the first release attempt. The DRC, antenna, grid, macro,
+parasitics, bench, coverage, gate simulation, mutant, goal, fault and
+record groups have not run on this layout as one release run.
+`signoff/pending` is empty, since nothing has failed.
 
 RTL freeze: commit cdce043. From there on an RTL change needs a reason from
 a report, a review or a failing test. The outline is frozen with it: die
@@ -86,6 +90,9 @@ Closed in this release:
   are held to the rebuilt ones by sign-off's rebuilt check.
 
 Open and known limits:
+
+- No whole release run has ended on the release layout (run 013 above),
+  so release 1.0 is not signed off.
 
 - Setup at slow: the flow reads 23.5 ps less than sign-off in functional
   mode and 16.0 ps less in shift (run 012), against a goal of 10 ps. All of
