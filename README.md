@@ -63,7 +63,7 @@ kit's extra rules passed on the layout before it (run 011), and every own
 check passed in the first release attempt. The DRC, antenna, grid, macro,
 parasitics, bench, coverage, gate simulation, mutant, goal, fault and
 record groups have not run on this layout as one release run.
-`signoff/pending` is empty, since nothing has failed.
+`signoff/pending` lists the open items below as the project's own rows; no check of the sign-off command has failed.
 
 RTL freeze: commit cdce043. From there on an RTL change needs a reason from
 a report, a review or a failing test. The outline is frozen with it: die
