@@ -38,14 +38,14 @@ of the same database (run 012), marked (flow).
 | Input / output delay | 2.6 / 3.3 ns from the mean clock arrival | met (slack); port register skew 0.110 ns |
 | Insertion delay | 3.0 ns or less | 2.41 ns (mean register clock arrival at slow); 2.709 ns latest (flow) |
 | SRAM clock lead over the flops | 0.5 ns or more (design review R5) | 0.636 ns (flow) |
-| Starting utilization, scan flops counted | 62% | 62.1% (core 3511.68 x 2336.04 um, die 3572.16 x 2381.40 um) |
-| Die area (frozen outline) | 8,506,742 um2 or less | 8,506,741.8 um2 |
-| Power, testbench workload, typical corner | none | 376.2 mW |
+| Starting utilization, scan flops counted | 62% | 62.1% (core 3511.68 x 2336.04 um, die 3572.16 x 2381.40 um; floorplan check, run 013) |
+| Die area (frozen outline) | 8,506,742 um2 or less | 8,506,741.8 um2 (run 013) |
+| Power, testbench workload, typical corner | none | 376.2 mW (run 013) |
 | Static IR drop per rail | 3% or less | 0.13% (1.6 mV), supplies ideal at the block's TopMetal1 pins |
-| Group loop, first read to last extrinsic write | 40 cycles or less | 40 (column groups), 26 (row groups), every code pair |
-| Frame interval, four iterations, early stop off | 675 cycles or less | 563 cycles (testbench workload) |
-| Frame decode, one engine, four iterations | 1,350 cycles or less | 1,193 cycles |
-| Synthesized cells | 230,000 (locked ceiling) | 175,030, of which 38,109 flops and 14 SRAMs |
+| Group loop, first read to last extrinsic write | 40 cycles or less | 40 (column groups), 26 (row groups), every code pair (group loop check, run 013) |
+| Frame interval, four iterations, early stop off | 675 cycles or less | 563 cycles (testbench workload, run 010; RTL and bench unchanged) |
+| Frame decode, one engine, four iterations | 1,350 cycles or less | 1,193 cycles (run 010) |
+| Synthesized cells | 230,000 (locked ceiling) | 175,030, of which 38,109 flops and 14 SRAMs (synthesis of run 012) |
 | Router violations, antennas, DRC, LVS | 0 | 0, 0 (flow); LVS clean (run 013); DRC not reached in run 013 |
 | Mutants caught, all / control | 85% / 70% | 100% / 80% (run 010; RTL and bench unchanged) |
 | Line and branch coverage | 90% | passed (run 010) |
