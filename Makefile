@@ -177,14 +177,37 @@ clock-gate-bench:
 REPORT_MODES := func shift
 REPORT_CORNERS := slow typ fast
 TIMING_REPORTS := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(BUILD)/reports/6_final.$(mode).$(corner).rpt))
+# The same reports on OpenROAD's extraction of the final DEF, the engine that sign-off runs. The router's own
+# extraction reads setup at slow about 23 ps worse than sign-off's (run 012, run 014), so these are the flow's
+# figures to set against sign-off.
+OPEN_REPORTS := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(BUILD)/reports/6_final.open.$(mode).$(corner).rpt))
 .PHONY: timing-report reset-report
-timing-report: $(TIMING_REPORTS)
+timing-report: $(TIMING_REPORTS) $(OPEN_REPORTS)
 reset-report: $(BUILD)/reports/6_final.reset.rpt
 
 $(TIMING_REPORTS): NUM_THREADS = 2
 $(TIMING_REPORTS): $(BUILD)/reports/6_final.%.rpt: $(BUILD)/6_final.odb flow/tpd/timing_report.tcl $(FLOW_COMMON)
 	stem=$*; BUILD_DIR=$(BUILD) REPORT_STAGE=6_final REPORT_MODE=$${stem%%.*} REPORT_CORNER=$${stem#*.} \
 		$(PNR) flow/tpd/timing_report.tcl > $(BUILD)/logs/6_final.$*.log 2>&1 || (tail -20 $(BUILD)/logs/6_final.$*.log; exit 1)
+
+$(BUILD)/6_final.open.spef: $(BUILD)/6_final.odb flow/tpd/extract_open.tcl flow/tpd/setup.tcl flow/lib/stage.tcl
+	BUILD_DIR=$(BUILD) EXTRACT_OUTPUT=$@ openroad -no_init -no_splash -threads 1 -exit flow/tpd/extract_open.tcl \
+		> $(BUILD)/logs/6_final_open_extraction.log 2>&1 || (tail -20 $(BUILD)/logs/6_final_open_extraction.log; exit 1)
+
+$(OPEN_REPORTS): NUM_THREADS = 2
+$(OPEN_REPORTS): $(BUILD)/reports/6_final.open.%.rpt: $(BUILD)/6_final.odb $(BUILD)/6_final.open.spef \
+		flow/tpd/timing_report.tcl $(FLOW_COMMON)
+	stem=$*; BUILD_DIR=$(BUILD) REPORT_STAGE=6_final REPORT_MODE=$${stem%%.*} REPORT_CORNER=$${stem#*.} \
+		REPORT_SPEF=$(BUILD)/6_final.open.spef REPORT_EXTRACTION=open \
+		$(PNR) flow/tpd/timing_report.tcl > $(BUILD)/logs/6_final.open.$*.log 2>&1 \
+		|| (tail -20 $(BUILD)/logs/6_final.open.$*.log; exit 1)
+
+# The flow's worst setup and hold in each mode and corner, on OpenROAD's extraction, against a sign-off run's
+# (SIGNOFF_REPORT, a report.json with the slack check): fails where they are more than 10 ps apart.
+SIGNOFF_REPORT ?= build/signoff/tpd/report.json
+.PHONY: compare-signoff
+compare-signoff: $(OPEN_REPORTS)
+	python3 flow/scripts/compare_signoff.py --signoff $(SIGNOFF_REPORT) --reports $(BUILD)/reports --stage 6_final.open
 
 $(BUILD)/reports/6_final.reset.rpt: $(BUILD)/6_final.odb flow/tpd/reset_report.tcl $(FLOW_COMMON)
 	BUILD_DIR=$(BUILD) REPORT_STAGE=6_final $(PNR) flow/tpd/reset_report.tcl > $(BUILD)/logs/6_final_reset.log 2>&1 \
@@ -278,6 +301,8 @@ signoff: $(BUILD)/6_final.gds views timing-report reset-report
 	run python3 flow/scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(BUILD)/3_place.def; \
 	run python3 flow/scripts/check_stage.py --build $(BUILD) --pending signoff/pending; \
 	run python3 flow/scripts/check_clock.py --build $(BUILD); \
+	run python3 flow/scripts/compare_signoff.py --signoff build/signoff/tpd/report.json --reports $(BUILD)/reports \
+		--stage 6_final.open; \
 	run bash tools/scan_shift.sh $(BUILD)/6_final.v; \
 	run bash scripts/port_check_sky130.sh $(BUILD); \
 	run python3 scripts/port_check_ihp.py --build $(BUILD); \

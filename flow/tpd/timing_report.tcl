@@ -9,12 +9,28 @@ set corners [list $corner]
 set sdc_files [list constraints/tpd_$mode.sdc]
 set name $stage.$mode.$corner
 load_stage $build_dir/$stage.odb
-extract_stage $name
-file delete $build_dir/$name.spef
+
+# PARASITICS
+# The router's own extraction, or, with REPORT_SPEF, a nominal SPEF of the same layout from another extractor,
+# scaled to the corner as the flow scales its own. The constraints are read again after the parasitics in both
+# cases, as sign-off reads them.
+if {[info exists ::env(REPORT_SPEF)]} {
+    set name $stage.$::env(REPORT_EXTRACTION).$mode.$corner
+    set spef $build_dir/$name.spef
+    exec python3 flow/scripts/scale_spef.py $::env(REPORT_SPEF) $spef \
+        --resistance 1.0 --capacitance $corner_capacitance($corner)
+    read_spef -corner $corner $spef
+    file delete $spef
+    read_constraints
+} else {
+    extract_stage $name
+    file delete $build_dir/$name.spef
+}
 
 # FIGURES
 set figures [list \
     "stage $stage" \
+    "extraction [expr {[info exists ::env(REPORT_SPEF)] ? $::env(REPORT_EXTRACTION) : {router}}]" \
     "mode $mode" \
     "corner $corner" \
     [format "setup_wns_ns %.4f" [sta::worst_slack -max]] \

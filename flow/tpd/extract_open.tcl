@@ -1,0 +1,12 @@
+# Extraction of the final layout with OpenROAD's extractor, the engine that sign-off runs, for the timing reports.
+# The layout comes as DEF, since the router's database is not OpenROAD's. The rules file and the cut resistance
+# are the flow's own (the technology LEF's), and the result is nominal: the reports scale it to each corner.
+source flow/tpd/setup.tcl
+foreach lef $lef_files {
+    read_lef $lef
+}
+read_def $build_dir/6_final.def
+restore_cut_resistance
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(EXTRACT_OUTPUT)
