@@ -75,8 +75,11 @@ Closed in this release:
 
 - The kit's extra design rules ran once on run 010's layout and found no
   marker (run 011). Density is the chip's, after its fill.
-- The flow times each mode and corner as sign-off does: hold agrees within
-  1.3 ps everywhere, setup at typical and fast within 10 ps (run 012).
+- The flow times each mode and corner as sign-off does, and its timing
+  reports on OpenROAD's extraction of the final DEF agree with sign-off
+  within 0.9 ps in every mode and corner, setup and hold (run 014; `make
+  compare-signoff`). On the router's own extraction hold agrees within
+  1.3 ps and setup at typical and fast within 10 ps (run 012).
 - Each of the engines' and the port side's reset nets is a designed tree
   whose cells all survive to the routed block, with recovery +0.675 ns at
   slow (run 012; `make reset-report`).
@@ -94,11 +97,11 @@ Open and known limits:
 - No whole release run has ended on the release layout (run 013 above),
   so release 1.0 is not signed off.
 
-- Setup at slow: the flow reads 23.5 ps less than sign-off in functional
-  mode and 16.0 ps less in shift (run 012), against a goal of 10 ps. All of
-  it comes from the router's extraction, which differs from sign-off's on
-  the same rules; with sign-off's parasitics the flow agrees within 0.4 ps.
-  The error is on the safe side.
+- The post-route repair still times on the router's extraction, which
+  reads setup at slow 23.5 ps (func) and 16.0 ps (shift) worse than
+  sign-off; three settings of it were tried and none came within 10 ps
+  (run 014). The error is on the safe side. Moving the repair onto
+  OpenROAD's extraction changes the layout and waits for the next one.
 - Two control mutants stay survivors: extra extrinsic reads in the first
   pass (the proof stops at the SRAM pins) and an extra row-pass store load
   (the proof ran out of budget). Neither reaches a port (`doc/verification.rst`).
