@@ -64,33 +64,121 @@ set against a sign-off run and fails beyond 10 ps.
 Result
 ------
 
-Flow on OpenROAD's extraction against sign-off (``signoff run
-signoff/tpd.toml -D build=exp2 --only slack``, run 012), from
-``flow/scripts/compare_signoff.py``:
+Worst slack per mode and corner, on the router's extraction (before, run
+012's reports) and on OpenROAD's (after), against sign-off's slack group on
+the same database (``signoff run signoff/tpd.toml -D build=exp2 --only
+slack``, run 012). Differences are flow minus sign-off, from
+``flow/scripts/compare_signoff.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, side
+     - Before (ns)
+     - After (ns)
+     - Sign-off (ns)
+     - Before (ps)
+     - After (ps)
+   * - func, slow, setup
+     - 0.0313
+     - 0.0544
+     - 0.0548
+     - -23.5
+     - -0.4
+   * - func, slow, hold
+     - 0.2635
+     - 0.2623
+     - 0.2622
+     - +1.3
+     - +0.1
+   * - func, typ, setup
+     - 1.4063
+     - 1.4033
+     - 1.4034
+     - +2.9
+     - -0.1
+   * - func, typ, hold
+     - 0.1478
+     - 0.1471
+     - 0.1471
+     - +0.7
+     - 0.0
+   * - func, fast, setup
+     - 1.9307
+     - 1.9282
+     - 1.9282
+     - +2.5
+     - 0.0
+   * - func, fast, hold
+     - 0.0796
+     - 0.0792
+     - 0.0792
+     - +0.4
+     - 0.0
+   * - shift, slow, setup
+     - 3.2687
+     - 3.2838
+     - 3.2847
+     - -16.0
+     - -0.9
+   * - shift, slow, hold
+     - 0.2635
+     - 0.2623
+     - 0.2622
+     - +1.3
+     - +0.1
+   * - shift, typ, setup
+     - 5.8449
+     - 5.8522
+     - 5.8529
+     - -8.0
+     - -0.7
+   * - shift, typ, hold
+     - 0.1478
+     - 0.1471
+     - 0.1471
+     - +0.7
+     - 0.0
+   * - shift, fast, setup
+     - 7.2594
+     - 7.2628
+     - 7.2629
+     - -3.5
+     - -0.1
+   * - shift, fast, hold
+     - 0.0796
+     - 0.0792
+     - 0.0792
+     - +0.4
+     - 0.0
 
 .. code-block:: text
 
-   mode   corner side     flow ns  sign-off ns  diff ps
-   func   slow   setup     0.0544       0.0548     -0.4
-   func   slow   hold      0.2623       0.2622      0.1
-   func   typ    setup     1.4033       1.4034     -0.1
-   func   typ    hold      0.1471       0.1471      0.0
-   func   fast   setup     1.9282       1.9282      0.0
-   func   fast   hold      0.0792       0.0792     -0.0
-   shift  slow   setup     3.2838       3.2847     -0.9
-   shift  slow   hold      0.2623       0.2622      0.1
-   shift  typ    setup     5.8522       5.8529     -0.7
-   shift  typ    hold      0.1471       0.1471      0.0
-   shift  fast   setup     7.2628       7.2629     -0.1
-   shift  fast   hold      0.0792       0.0792     -0.0
-   compare_signoff: 0 figures more than 10 ps apart
+   compare_signoff: 0 figures more than 10 ps apart        (after)
+   compare_signoff: 2 figures more than 10 ps apart        (before, exit 1)
 
-The worst paths are the same as sign-off's in every row: setup at slow in
-func from ``gen_engine[1].u_engine.u_search.group_high_q[0][1][0]`` to
-``mag_high_q[0][1][2]``, setup in shift and at typical and fast from
-``rst_n``, and hold from ``u_reset_sync.sync_stage1`` to ``sync_stage2``.
-The same comparison on the router's extraction (run 012's reports) fails,
-as it should: ``compare_signoff: 2 figures more than 10 ps apart``, exit 1.
+Worst paths after the change, the same as sign-off's in every row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Worst path, flow and sign-off
+   * - Setup, func, slow
+     - ``gen_engine[1].u_engine.u_search.group_high_q[0][1][0]`` to
+       ``mag_high_q[0][1][2]``
+   * - Setup, func, typ and fast
+     - ``rst_n`` to ``_192639_/A1``
+   * - Setup, shift, slow / typ / fast
+     - ``rst_n`` to the reset pin of ``gen_engine[1].u_engine
+       .u_tile_in.row_select[4][1]`` / ``u_iter_ctrl.pass_column`` /
+       ``u_fht.code_q[0]``
+   * - Hold, every mode and corner
+     - ``u_reset_sync.sync_stage1`` to ``sync_stage2``
+
+Before the change, the flow's worst setup path at slow in func was
+``gen_engine[0].u_engine.u_search.group_high_q[2][0][1]`` to
+``index_word0_q[2][4]``, on the other engine from sign-off's.
 
 Not changed
 -----------
