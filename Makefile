@@ -170,6 +170,16 @@ check-clock:
 clock-gate-bench:
 	bash tools/clock_gate_bench.sh
 
+# SRAM READS AND STORE LOADS
+# Extrinsic SRAM reads and write store loads of both engines against the pass schedule; the fault run passes only
+# if the bench passes on the RTL and fails on each patch in tests/faults that adds an idle read or load.
+.PHONY: access-bench access-bench-fault
+access-bench:
+	bash tools/access_bench.sh
+
+access-bench-fault:
+	bash tools/access_bench_fault.sh
+
 # TIMING AND RESET REPORTS
 # Each mode at each corner is timed in a session of its own, as sign-off times them, with its port budgets read
 # after the extraction. The reset report gives the reset trees' depth, buffers and chains, recovery and removal,
@@ -298,6 +308,7 @@ signoff: $(BUILD)/6_final.gds views timing-report reset-report
 	run bash scripts/check_loop.sh; \
 	run bash tools/check_xprop.sh; \
 	run bash tools/clock_gate_bench.sh; \
+	run bash tools/access_bench_fault.sh; \
 	run python3 flow/scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(BUILD)/3_place.def; \
 	run python3 flow/scripts/check_stage.py --build $(BUILD) --pending signoff/pending; \
 	run python3 flow/scripts/check_clock.py --build $(BUILD); \

@@ -106,6 +106,16 @@ Own checks
      - Sequential equivalence of the RTL with a mutant given as a patch, at
        the ports of a chosen module. Fails on the packer mutant at the
        packer's own ports.
+   * - ``tools/access_bench.sh``
+     - Extrinsic SRAM reads and write store loads against the pass
+       schedule in the simulator, below. Fails with
+       ``tests/faults/first_pass_read.patch`` and
+       ``store_load_enable.patch`` (``tools/access_bench_fault.sh``), and
+       on a missing input or a run without its pass line.
+   * - ``flow/scripts/compare_signoff.py``
+     - The flow's worst setup and hold per mode and corner against a
+       sign-off run's, within 10 ps. Fails on the router's own extraction
+       (run 014).
 
 Each was seen to fail on a bad input.
 
@@ -182,6 +192,99 @@ With the gate enable held at 1 the testbench stops at the first idle check
 waiting buffers it stops 12 cycles after the first frame
 (``engine 0 clock stopped while decoding``).
 
+Access testbench
+----------------
+
+The access testbench (``tb/access/tpd_access_tb.sv``) checks two kinds of
+engine activity that change power but no port: the reads of the extrinsic
+SRAMs and the loads of the write store in ``tpd_tile_out``. It drives the
+input streams of the ``workload`` and ``early_stop`` cases into ``tpd``
+with ``out_ready`` held high, and watches the read port of every SRAM at
+the macro pins (``B_MEN``, ``B_REN``, ``B_ADDR``) and the 128 store gate
+clocks of each engine by hierarchical reference. Each frame is closed at
+its status word, whose iteration count gives the frame's number of passes.
+
+The expected counts follow from the engine schedule:
+
+- A pass reads each of the 128 tiles once in every channel SRAM, band by
+  band in a row pass and group by group in a column pass, at address
+  {buffer, band, group}.
+- The first pass of a frame has no extrinsic input, because its scale is
+  zero, so it must read no extrinsic SRAM. Every later pass reads each
+  extrinsic SRAM 128 times, every address {0, band, group} exactly once and
+  in the same cycle as the channel read of that tile. A frame of N
+  iterations therefore reads each extrinsic SRAM 128 (2N - 1) times.
+- A row pass delivers 4 rows a band and a column pass 8 columns a group,
+  64 vectors either way. Row r of band b loads the row-r gates of quarters
+  2 (b mod 2) and 2 (b mod 2) + 1, and column c of a group loads the gates
+  of nibble column c mod 2 in quarter c / 2. That is 16 gates a vector,
+  and every gate loads exactly 8 times a pass.
+
+Each store gate is checked at every edge against the gates that the vector
+of the previous cycle selects, so a load in a cycle without a vector fails
+at once, and so does a missed load. The read enables and gate clocks must
+also be known after reset. The two runs take about 4 s together and
+checked the following on the current RTL (extrinsic reads summed over the
+four SRAMs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 10 18 18
+
+   * - Case
+     - Engine
+     - Frames
+     - Passes
+     - Extrinsic reads
+     - Store loads
+   * - ``workload``
+     - 0
+     - 7
+     - 56
+     - 25,088
+     - 57,344
+   * - ``workload``
+     - 1
+     - 6
+     - 48
+     - 21,504
+     - 49,152
+   * - ``early_stop``
+     - 0
+     - 7
+     - 42
+     - 17,920
+     - 43,008
+   * - ``early_stop``
+     - 1
+     - 6
+     - 32
+     - 13,312
+     - 32,768
+
+``tools/access_bench_fault.sh`` (``make access-bench-fault``, a CI step
+and a step of ``make signoff``) runs the testbench on the RTL and on a copy
+of it with each of the two patches below applied, and passes only if the
+first run passes and both others fail. The sign-off configuration also
+plants both patches as faults. The first failures in ``workload``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Patch
+     - First failure
+   * - ``first_pass_read`` (mutant 104)
+     - Extrinsic read count at the first status word, cycle 1,756: engine 0
+       frame 0 pass 0 (row) read extrinsic SRAM 0 once, expected never.
+   * - ``store_load_enable`` (mutant 101)
+     - Store load check, cycle 556: engine 0 store gate quarter 3, SRAM 2,
+       row 3, nibble column 1 loaded at an edge with no vector.
+
+The patches change both engines. A copy of the testbench that checked
+engine 1 alone also stopped on both, at cycles 2,268 and 1,068 of
+``workload``; that copy is not kept.
+
 Mutant survivors
 ----------------
 
@@ -230,23 +333,25 @@ only a comment gives exit 0 at the ports of ``tpd`` in about 3 minutes.
        reset rule covers that case.
    * - 104: ``next_half == 3'd0`` stuck at 0 in ``next_first`` of engine 0,
        so each frame's first read also reads the extrinsic SRAMs
-     - Stays a survivor. ``scale_q`` is loaded with 0 on the edge at which
-       the SRAM performs that read, so the word, captured one edge later,
-       only meets a zero scale, and the next extrinsic read replaces it
-       before a bank loads a sum with a scale other than 0. No port shows
-       it. The proof at the engine's ports finds the extra read at
-       the SRAM pins (``u_ext_sram0.u_macro.B_REN``, exit 1), because the
-       checker compares macros at their pins.
+     - Caught by the access testbench (above). ``scale_q`` is loaded with 0
+       on the edge at which the SRAM performs that read, so the word,
+       captured one edge later, only meets a zero scale, and the next
+       extrinsic read replaces it before a bank loads a sum with a scale
+       other than 0. No port shows it. The proof at the engine's ports
+       finds the extra read at the SRAM pins
+       (``u_ext_sram0.u_macro.B_REN``, exit 1), because the checker
+       compares macros at their pins.
    * - 101: ``next_vector_valid`` stuck at 1 in one row-pass load enable
        of engine 1's extrinsic store
-     - Stays a survivor. The gate of quarter 3, SRAM 2, row 3, nibble column
-       1 also loads in the empty cycles between bands whenever the stale slot
-       is 3 and the next band is odd. Bands are 8 cycles apart in a row pass,
-       so these loads fall on the words of the last odd band after its eight
-       writes, and the next odd band reloads the row before its own writes.
-       No port shows it. The proof at the engine's ports found no relation
-       between the registers within its 1,500 s budget (exit 2), because the
-       argument rests on the read schedule of a whole pass.
+     - Caught by the access testbench (above). The gate of quarter 3, SRAM
+       2, row 3, nibble column 1 also loads in the empty cycles between
+       bands whenever the stale slot is 3 and the next band is odd. Bands
+       are 8 cycles apart in a row pass, so these loads fall on the words
+       of the last odd band after its eight writes, and the next odd band
+       reloads the row before its own writes. No port shows it. The proof
+       at the engine's ports found no relation between the registers within
+       its 1,500 s budget (exit 2), because the argument rests on the read
+       schedule of a whole pass.
 
 Known limits
 ------------
@@ -255,11 +360,12 @@ Known limits
   decoded bits of a clean frame. The cases therefore sit near each code
   pair's decoding threshold, where the model's exact outputs depend on every
   extrinsic value.
-- The four control mutants stay survivors in the sign-off's own count,
-  which neither reads our proofs nor runs the clock gate testbench. Of
-  them, the packer reset is proved equivalent and the clock gate enable is
-  caught, while the extra first-pass read and the extra store load remain
-  open (Mutant survivors).
+- The four control mutants stay survivors in the sign-off's own count
+  (16 of 20, against its bar of 70%), which neither reads our proofs nor
+  runs the clock gate and access testbenches. Of them, the packer reset is
+  proved equivalent, and the clock gate enable, the extra first-pass read
+  and the extra store load are caught by those testbenches (Mutant
+  survivors).
 - The sky130 netlist needs flip-flop primitives rewritten for Verilator,
   which otherwise passes data through several flops on one edge. The port
   check writes that copy under ``build/`` at run time.

@@ -32,6 +32,7 @@ step cases python3 model/gen_cases.py --check
 # FUNCTION
 step signoff-function signoff run signoff/tpd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-function
 step group-loop bash scripts/check_loop.sh
+step access-bench make access-bench-fault
 
 # LAYOUT
 step flow make gds NUM_THREADS=8

@@ -80,3 +80,17 @@ name = "clock_gate_enable"
 patch = "tests/faults/clock_gate_enable.patch"
 command = "make clock-gate-bench"
 says = "clock ran while idle"
+
+# An extrinsic SRAM read in a frame's first pass, or a write store load without a vector, costs power and changes
+# no port; the access bench must see both.
+[[fault]]
+name = "first_pass_read"
+patch = "tests/faults/first_pass_read.patch"
+command = "make access-bench"
+says = "[extrinsic reads]"
+
+[[fault]]
+name = "store_load_enable"
+patch = "tests/faults/store_load_enable.patch"
+command = "make access-bench"
+says = "loaded at an edge with no vector"
