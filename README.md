@@ -83,9 +83,12 @@ Closed in this release:
 - Each of the engines' and the port side's reset nets is a designed tree
   whose cells all survive to the routed block, with recovery +0.675 ns at
   slow (run 012; `make reset-report`).
-- The engine clock gate held open is caught by the clock gate bench, and is
-  planted as a fault that sign-off runs; the packer register without reset
-  is proved equivalent (`doc/verification.rst`).
+- Every control mutant that survives the sign-off bench is answered: the
+  engine clock gate held open is caught by the clock gate testbench, an
+  extrinsic SRAM read in a frame's first pass and a store load without a
+  vector by the access testbench, and the packer register without reset is
+  proved equivalent. The three caught ones are planted as faults that
+  sign-off runs (`doc/verification.rst`).
 - The plan gives the synthesized size by unit (`doc/plan.rst`, Synthesized
   size).
 - The views are built by `make views`, checked against each other and the
@@ -102,11 +105,10 @@ Open and known limits:
   sign-off; three settings of it were tried and none came within 10 ps
   (run 014). The error is on the safe side. Moving the repair onto
   OpenROAD's extraction changes the layout and waits for the next one.
-- Two control mutants stay survivors: extra extrinsic reads in the first
-  pass (the proof stops at the SRAM pins) and an extra row-pass store load
-  (the proof ran out of budget). Neither reaches a port (`doc/verification.rst`).
-  The sign-off count stays at 16 of 20 control mutants, since it neither
-  reads the proofs nor runs the clock gate bench.
+- The sign-off command's count stays at 16 of 20 control mutants (its bar
+  is 70%), since it neither reads the proofs nor runs the clock gate and
+  access testbenches, which catch three of the four survivors; the fourth
+  is proved equivalent (`doc/verification.rst`).
 - The repair still adds repeaters on the long branches of the engines'
   reset trees: 31 buffers deep at most, in chains of up to 13 (run 012).
 - The extra design rules were not run again on the release layout, whose
