@@ -423,6 +423,11 @@ What the chip must keep
   rules are nominal only, so routed capacitance is scaled by 1.12 for the
   slow corner and 0.88 for the fast one, with resistance nominal at both
   (run 009). The chip should time the block's SPEF the same way.
+- The SPEF and the timing models come from the router's extraction, which
+  gives short nets about 5% more capacitance than the extractor that
+  sign-off runs. On the flat block that makes setup at slow 23.5 ps
+  pessimistic on the worst path, and hold within 1.3 ps (runs 012 and
+  014), so the views err on the safe side.
 
 .. list-table::
    :header-rows: 1
