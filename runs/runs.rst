@@ -134,3 +134,12 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - 39 gcells (run 012)
      - 0 (router); deck in the release run
      - 235,251
+   * - 014
+     - 64d42d3
+     - timing reports on OpenROAD's extraction of the release layout, against sign-off
+     - +0.0544 (flow), +0.0548 (sign-off)
+     - 0
+     - +0.0792 (fast, flow and sign-off)
+     - 39 gcells (run 012)
+     - 0 (router)
+     - 235,251
