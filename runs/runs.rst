@@ -143,3 +143,12 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - 39 gcells (run 012)
      - 0 (router)
      - 235,251
+   * - 015
+     - 778eb9a
+     - release 1.0: SIGNOFF PASS with the release bars, every own check passed
+     - +0.055 (sign-off)
+     - 0
+     - +0.079 (fast, sign-off)
+     - 39 gcells (run 012)
+     - 0 (router and sign-off)
+     - 235,251

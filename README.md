@@ -26,44 +26,43 @@ stream pins in red at the middle of the south edge.
 
 ## Targets and results
 
-Figures are from the release layout, built by the flow of commit 60920bf
-and unchanged at the release commit 5ab2574: the sign-off command's
-figures recorded in run 013 where it gives one, else the flow's own reports
-of the same database (run 012), marked (flow).
+Release 1.0 is commit 778eb9a. Its figures come from the release run
+(run 015: `make signoff` from a clean checkout of that commit, with the
+release bars), where the sign-off command gives one, else from the flow's
+own reports of the same layout (run 012, whose final DEF is identical),
+marked (flow). Later commits add tests, reports and documents, and leave
+the RTL, the constraints and the layout stages as they are.
 
 | Target (slow corner, 1.08 V, 125 C; hold also at fast) | Limit | Result |
 |---|---|---|
-| Core clock, setup with 5% OCV and 0.2 ns uncertainty | 6.51 ns, WNS >= 0 | +0.055 ns |
-| Hold with 50 ps uncertainty, slow / fast | >= 0 | +0.262 / +0.079 ns |
-| Input / output delay | 2.6 / 3.3 ns from the mean clock arrival | met (slack); port register skew 0.110 ns |
-| Insertion delay | 3.0 ns or less | 2.41 ns (mean register clock arrival at slow); 2.709 ns latest (flow) |
-| SRAM clock lead over the flops | 0.5 ns or more (design review R5) | 0.636 ns (flow) |
-| Starting utilization, scan flops counted | 62% | 62.1% (core 3511.68 x 2336.04 um, die 3572.16 x 2381.40 um; floorplan check, run 013) |
-| Die area (frozen outline) | 8,506,742 um2 or less | 8,506,741.8 um2 (run 013) |
-| Power, testbench workload, typical corner | none | 376.2 mW (run 013) |
-| Static IR drop per rail | 3% or less | 0.13% (1.6 mV), supplies ideal at the block's TopMetal1 pins |
-| Group loop, first read to last extrinsic write | 40 cycles or less | 40 (column groups), 26 (row groups), every code pair (group loop check, run 013) |
-| Frame interval, four iterations, early stop off | 675 cycles or less | 563 cycles (testbench workload, run 010; RTL and bench unchanged) |
-| Frame decode, one engine, four iterations | 1,350 cycles or less | 1,193 cycles (run 010) |
+| Core clock, setup with 5% OCV and 0.2 ns uncertainty | 6.51 ns, WNS >= 0 | +0.055 ns (run 015) |
+| Hold with 50 ps uncertainty, slow / fast | >= 0 | +0.262 / +0.079 ns (run 015) |
+| Input / output delay | 2.6 / 3.3 ns from the mean clock arrival | met, worst output hold +0.200 ns at fast; port register skew 0.110 ns (run 015) |
+| Insertion delay | 3.0 ns or less | 2.41 ns (mean register clock arrival at slow, run 015); 2.709 ns latest (flow, clock check of run 015) |
+| SRAM clock lead over the flops | 0.5 ns or more (design review R5) | 0.636 ns (flow, clock check of run 015) |
+| Starting utilization, scan flops counted | 62% | 62.1% (core 3511.68 x 2336.04 um, die 3572.16 x 2381.40 um; floorplan check, run 015) |
+| Die area (frozen outline) | 8,506,742 um2 or less | 8,506,741.8 um2 (run 015) |
+| Power, testbench workload, typical corner | none | 376.2 mW (run 015) |
+| Static IR drop per rail | 3% or less | 0.125% VDD, 0.134% VSS, supplies ideal at the block's TopMetal1 pins (run 015) |
+| Group loop, first read to last extrinsic write | 40 cycles or less | 40 (column groups), 26 (row groups), every code pair (group loop check, run 015) |
+| Frame interval, four iterations, early stop off | 675 cycles or less | 563 cycles (testbench workload, run 015) |
+| Frame decode, one engine, four iterations | 1,350 cycles or less | 1,193 cycles (run 010; RTL and bench unchanged) |
 | Synthesized cells | 230,000 (locked ceiling) | 175,030, of which 38,109 flops and 14 SRAMs (synthesis of run 012) |
-| Router violations, antennas, DRC, LVS | 0 | 0, 0 (flow); LVS clean (run 013); DRC not reached in run 013 |
-| Mutants caught, all / control | 85% / 70% | 100% / 80% (run 010; RTL and bench unchanged) |
-| Line and branch coverage | 90% | passed (run 010) |
+| Router violations, antennas, DRC, LVS | 0 | 0, 0 (flow); antenna, DRC and LVS clean (run 015) |
+| Mutants caught, all / control | 85% / 70% | 100% / 80% (run 015) |
+| Line and branch coverage | 90% | passed (run 015) |
+| Flow against sign-off, worst setup and hold per mode and corner | within 10 ps | within 0.9 ps on OpenROAD's extraction (run 014, and on run 015's build) |
 
 ## Status
 
-The block is **not signed off** at this commit. The release run (run 013:
-`make signoff` from a clean checkout of commit 5ab2574, with the release
-bars and every own check) was stopped before its end, with the design rule
-check and the mutants still running. On the release layout the sign-off
-command has passed lock, rebuilt, design, size, structure, crossings,
-equivalence with the RTL, placement, LVS, routing, slack, clocks,
-electrical, power, IR, constraint, exception and SDC groups (run 013), the
-kit's extra rules passed on the layout before it (run 011), and every own
-check passed in the first release attempt. The DRC, antenna, grid, macro,
-parasitics, bench, coverage, gate simulation, mutant, goal, fault and
-record groups have not run on this layout as one release run.
-`signoff/pending` lists the open items below as the project's own rows; no check of the sign-off command has failed.
+Release 1.0 (commit 778eb9a) is **signed off**. `make signoff` from a
+clean checkout of it gave `SIGNOFF PASS tpd: 32 passed; not applicable:
+frozen, levels` with the release bars, and every own check passed (run
+015). `signoff/pending` lists what stays open as the project's own rows;
+no check of the sign-off command fails. The kit's extra design rules are
+left out of a release of this size by the sign-off command; they ran once
+on run 010's layout and found nothing (run 011), and their run on the
+release layout is listed below.
 
 RTL freeze: commit cdce043. From there on an RTL change needs a reason from
 a report, a review or a failing test. The outline is frozen with it: die
@@ -73,6 +72,8 @@ die area as a goal, which the outline meets.
 
 Closed in this release:
 
+- Release 1.0 passes the whole sign-off with the release bars and every
+  own check (run 015).
 - The kit's extra design rules ran once on run 010's layout and found no
   marker (run 011). Density is the chip's, after its fill.
 - The flow times each mode and corner as sign-off does, and its timing
@@ -97,9 +98,6 @@ Closed in this release:
 
 Open and known limits:
 
-- No whole release run has ended on the release layout (run 013 above),
-  so release 1.0 is not signed off.
-
 - The post-route repair still times on the router's extraction, which
   reads setup at slow 23.5 ps (func) and 16.0 ps (shift) worse than
   sign-off; three settings of it were tried and none came within 10 ps
@@ -111,18 +109,20 @@ Open and known limits:
   is proved equivalent (`doc/verification.rst`).
 - The repair still adds repeaters on the long branches of the engines'
   reset trees: 31 buffers deep at most, in chains of up to 13 (run 012).
-- The extra design rules were not run again on the release layout, whose
-  reset trees and repair cells differ from run 010's.
+- The kit's extra design rules have not ended on the release layout,
+  whose reset trees and repair cells differ from run 010's: two starts
+  beside the release run were stopped for memory, and a third was still
+  running at this commit.
 - The block synthesizes to 175,030 cells, above the 150,000 cells known to
   fit the sign-off machine at 130 nm (design review R6): the sign-off
-  command runs with `-j 2` and takes over two hours.
+  command runs with `-j 2` and took 2 h 22 min (run 015).
 - `ENGINE_ID` of `tpd_engine` is still unused behind a lint waiver; it goes
   with the next RTL change that has a reason of its own.
 - IR drop assumes ideal supplies at the block's TopMetal1 pins; the chip's
   grid above them adds its drop.
 - The sky130 reference figures (184,636 cells, 1.73 mm2 of cells and
   2.67 mm2 of SRAM) are estimates, because the sky130 SRAM has a typical
-  view only (port check 1 of run 013).
+  view only (port check 1 of run 015).
 
 ## Building and testing
 
