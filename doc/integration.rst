@@ -469,7 +469,8 @@ reference change at the ports.
 What was run and what was not
 -----------------------------
 
-Run 013 is the release run: ``make signoff`` from a clean checkout, which
+Run 015 is the release run: ``make signoff`` from a clean checkout of
+commit 778eb9a, which
 builds the block and its views from empty, runs the whole sign-off in both
 modes with the release bars (DRC with the kit's deck, LVS, timing at three
 corners with the scaled parasitics, clocks, electrical rules, the
@@ -478,12 +479,14 @@ planted clock gate fault, and the committed views against the rebuilt
 ones), and our own checks: the view check, the group loop, four-state
 reset, the clock gate bench, floorplan, stage, clock tree, both port
 checks, and the scan chain trace with a shift simulation of the final
-netlist. Its verdict is in the README and its record in ``runs/``.
+netlist. It ended with ``SIGNOFF PASS``, and every own check passed. Its
+figures equal those that run 013 recorded on the same layout, which the
+tables here cite.
 
 Not run:
 
 - The density rules. The kit's extra DRC rules ran once, on run 010's
-  layout (run 011).
+  layout (run 011), and have not ended on the release layout.
 - Metal fill.
 - Test patterns and fault coverage. Only the chains and the shift were
   checked.
