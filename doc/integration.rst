@@ -470,8 +470,8 @@ What was run and what was not
 -----------------------------
 
 Run 015 is the release run: ``make signoff`` from a clean checkout of
-commit 778eb9a, which
-builds the block and its views from empty, runs the whole sign-off in both
+commit 778eb9a, which builds the block and its views from empty, runs the
+whole sign-off in both
 modes with the release bars (DRC with the kit's deck, LVS, timing at three
 corners with the scaled parasitics, clocks, electrical rules, the
 comparison with the RTL, power and static drop, the testbench, mutants, the
