@@ -415,9 +415,9 @@ What the chip must keep
   from the west. The north and east edges have no pins.
 - The block has fill cells in its rows but no metal fill. Its design rule
   check at the release runs without the density rules and without the
-  kit's extra rules (sign-off, run 013). The chip's metal fill covers the block, and density
-  is checked on the chip after that fill. The kit's extra rules ran once,
-  on run 010's layout, and found nothing (run 011).
+  kit's extra rules (sign-off, run 013). The chip's metal fill covers the
+  block, and density is checked on the chip after that fill. The kit's
+  extra rules ran on the release layout with no marker (run 015).
 - The flow and sign-off timed the block at the corners below, and each
   view is made at the same corner and parasitics. The kit's extraction
   rules are nominal only, so routed capacitance is scaled by 1.12 for the
@@ -485,8 +485,9 @@ tables here cite.
 
 Not run:
 
-- The density rules. The kit's extra DRC rules ran once, on run 010's
-  layout (run 011), and have not ended on the release layout.
+- The density rules. The kit's extra DRC rules ran on the release layout
+  after the release run (run 015) and on run 010's (run 011), with no
+  marker.
 - Metal fill.
 - Test patterns and fault coverage. Only the chains and the shift were
   checked.

@@ -108,6 +108,18 @@ Not run
 -------
 
 The access testbench and its two faults came after the release commit, so
-this run's fault group planted only the clock gate fault. The kit's extra
-design rules were started on this layout after the run and did not end
-within the session (see the README).
+this run's fault group planted only the clock gate fault.
+
+Extra design rules
+------------------
+
+After the release run, the kit's extra rules ran on the same build with
+``signoff run signoff/tpd_extra_rules.toml --only drc --out
+build/signoff-extra`` from the release checkout (02:06 to 04:41 UTC), and
+found no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9539 s
+           note: density was not checked
+   Number of DRC errors for maximum rule set: 0

@@ -60,9 +60,8 @@ clean checkout of it gave `SIGNOFF PASS tpd: 32 passed; not applicable:
 frozen, levels` with the release bars, and every own check passed (run
 015). `signoff/pending` lists what stays open as the project's own rows;
 no check of the sign-off command fails. The kit's extra design rules are
-left out of a release of this size by the sign-off command; they ran once
-on run 010's layout and found nothing (run 011), and their run on the
-release layout is listed below.
+left out of a release of this size by the sign-off command, and ran on the
+release layout after the release run with no marker (run 015).
 
 RTL freeze: commit cdce043. From there on an RTL change needs a reason from
 a report, a review or a failing test. The outline is frozen with it: die
@@ -74,8 +73,9 @@ Closed in this release:
 
 - Release 1.0 passes the whole sign-off with the release bars and every
   own check (run 015).
-- The kit's extra design rules ran once on run 010's layout and found no
-  marker (run 011). Density is the chip's, after its fill.
+- The kit's extra design rules found no marker on the release layout
+  (run 015) nor on run 010's (run 011). Density is the chip's, after its
+  fill.
 - The flow times each mode and corner as sign-off does, and its timing
   reports on OpenROAD's extraction of the final DEF agree with sign-off
   within 0.9 ps in every mode and corner, setup and hold (run 014; `make
@@ -109,10 +109,6 @@ Open and known limits:
   is proved equivalent (`doc/verification.rst`).
 - The repair still adds repeaters on the long branches of the engines'
   reset trees: 31 buffers deep at most, in chains of up to 13 (run 012).
-- The kit's extra design rules have not ended on the release layout,
-  whose reset trees and repair cells differ from run 010's: two starts
-  beside the release run were stopped for memory, and a third was still
-  running at this commit.
 - The block synthesizes to 175,030 cells, above the 150,000 cells known to
   fit the sign-off machine at 130 nm (design review R6): the sign-off
   command runs with `-j 2` and took 2 h 22 min (run 015).
