@@ -366,6 +366,9 @@ Known limits
   proved equivalent, and the clock gate enable, the extra first-pass read
   and the extra store load are caught by those testbenches (Mutant
   survivors).
+- The access testbench runs in our simulator only, not in Verilator, on
+  the ``workload`` and ``early_stop`` cases, with no reset in the middle of
+  a frame; its checks pause from reset assertion to release.
 - The sky130 netlist needs flip-flop primitives rewritten for Verilator,
   which otherwise passes data through several flops on one edge. The port
   check writes that copy under ``build/`` at run time.
