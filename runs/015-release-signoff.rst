@@ -123,3 +123,11 @@ found no marker:
    PASS  drc          3 of 3 items passed, 9539 s
            note: density was not checked
    Number of DRC errors for maximum rule set: 0
+
+Picture
+-------
+
+``runs/layout.png`` is the routed release layout, drawn by ``make
+layout-picture`` from this run's final DEF at 5 um a pixel: the SRAM
+columns on the west and east edges, the stream pins in the middle of the
+south edge, and the signal wires over the logic between the columns.
