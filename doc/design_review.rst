@@ -156,3 +156,238 @@ placement of the short codes in the transform's A and B halves, the frame
 budget of 1,350 cycles and the port interval of 675 cycles, input link
 occupancy, channel routing tracks under the SRAMs, edge pin pitch and static
 IR drop with TopMetal1 straps as fed pins.
+
+Release 1.1 review
+------------------
+
+We read the dropped-packet count in the interface specification (Status
+packet, Dropped-packet count, Requests that meet), the plan's Release 1.1 ECO
+section and release 1.0's parser, dispatcher, pass control, engine, packer,
+package and top, together with the specification's rules on malformed
+packets, flow control, back-pressure and reset. Each case was worked by
+reading the text and the RTL, and the register count and the estimate were
+recounted from the RTL. Nothing was simulated or run. Each finding has its
+failing case, the fix and the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 32 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Frame F1 ends, then a configuration packet is cut by the ``in_sop``
+       of frame F2. F1's status word is the next to leave, about 1,200
+       cycles later, and it must show 0, but the row for an early or missing
+       ``in_eop`` says that the next status word counts the drop. The rows
+       for over 127 drops and for drops while ``out_ready`` is low read the
+       same way.
+     - Minor
+     - The rows name the status word of the next frame that is not
+       dropped, and say that frames accepted earlier and still waiting do
+       not count the drop.
+     - Testbench run ``config_queue``
+   * - E2
+     - A reader of the Reset section finds the configuration, the sequence
+       number and the next engine in its list of what is cleared, but not
+       the count, and the count's own text speaks of a port-side reset that
+       no port shows. Nor does it say what happens to the counts of frames
+       that wait in the engines or the output at reset.
+     - Minor
+     - The Reset list gains the count. The count's text speaks of reset
+       alone and says that waiting frames are lost with their counts.
+     - Testbench runs ``reset_input`` and ``reset_output``
+   * - E3
+     - The count travels in ``frame_cfg_t``, so the dispatcher's claim
+       register ``frame_cfg_q``, loaded at ``in_sop``, gains 7 flops that
+       load a constant, which the register policy keeps. The block then has
+       70 new flops, not 63. If the count is put into ``cfg_current`` so
+       that the claim register takes it, it is taken before the drop that
+       the same ``in_sop`` causes, and a frame that cuts an open frame
+       reports 0 where the specification gives 1.
+     - Serious
+     - The count stays out of ``frame_cfg_t``. The dispatcher's load
+       register takes it at the frame's last beat and sends it to the
+       engines as a 7-bit signal of its own, which a count register beside
+       each frame buffer takes with the buffer's load enable. The plan's
+       text and table say so, and name the packer's capture register as the
+       one whose bits 31:25 change.
+     - Testbench run ``malformed`` (the frame after the cut frame reports
+       1); ``make unit-area`` on the 1.1 netlist (63 new flops)
+   * - E4
+     - Synthesis names a record register's flops by bit number, and a
+       packed record's first field takes the highest bits. A count field
+       added after ``row_code`` renumbers every bit of the engines' and
+       packer's result records, so no pair of those registers keeps its
+       name. The stage then copies all of them as new registers and removes
+       the release 1.0 ones, far beyond the estimate.
+     - Serious
+     - The count is the first field of ``result_info_t``. The stage stops if
+       a register name of release 1.0 is missing from the new netlist.
+     - Sign-off ``equiv`` and ``frozen`` (cells removed)
+   * - E5
+     - The plan does not say which configuration signs off release 1.1.
+       With ``signoff/tpd.toml`` as it is, the design description lists
+       release 1.0's RTL and test cases, so ``equiv``, ``rtl`` and
+       ``gatesim`` compare the new layout with the old function and fail at
+       ``out_data[31:25]``. It has no frozen check either, so a moved or
+       resized release 1.0 cell would pass, and the estimate has no goal to
+       become.
+     - Serious
+     - Release 1.1 gets a sign-off configuration of its own. It reads the
+       patched sources and cases, takes the patched netlist as the
+       synthesized one, and has a frozen check from release 1.0's
+       ``6_final.odb`` that keeps the ports, pins, pin order, outline,
+       placement and clock tree, with the removed gates and new clock sinks
+       listed. The five estimate figures are its goals.
+     - Sign-off ``equiv``, ``rtl``, ``gatesim``, ``frozen`` and ``goals`` on
+       the release 1.1 configuration
+   * - E6
+     - The saturation term of the parser count (all seven bits high) is 1
+       on one random vector in 128, so over a few hundred vectors it can
+       read 0 throughout and equal a tie-low net, such as an SRAM's BIST
+       input. The cone then stops there, and the count wraps from 127 to 0.
+       The plan gives neither the number of vectors nor a proof of a reused
+       net, nor which release 1.0 netlist is simulated.
+     - Serious
+     - The stage simulates the netlist of ``6_final.odb`` and the new one on
+       8,192 random patterns. A net whose values are 1 or 0 on fewer than 1
+       in 32 of them is never matched, so the saturation term is copied. New
+       registers are copied whole, and the final netlist is proved equal to
+       the patched RTL by the equivalence checker, which a wrong reuse
+       fails.
+     - Sign-off ``equiv`` on the release 1.1 configuration; testbench run
+       ``malformed`` in sign-off ``gatesim``
+   * - E7
+     - The 7 new bits of the frame record run from the dispatcher's load
+       register in the south band to the frame buffers of both engines, and
+       7 new result bits run from each engine back to the packer. They are
+       as long as the release's own bits of those records, which the layout
+       had to buffer. The stage repairs hold only, so these nets stay
+       unbuffered, and the estimate has no repeaters. Running the flow's
+       post-route repair stage instead would size release 1.0 cells across
+       the block.
+     - Serious
+     - Design rules and setup are repaired on the new nets, and hold on the
+       new paths, with every release 1.0 cell and net under dont_touch, and
+       wires over 300 um are buffered. The post-route repair stage is not run
+       on this database. The estimate gains the repeaters.
+     - Sign-off ``electrical``, ``slack`` and ``frozen`` (cells resized and
+       moved)
+   * - E8
+     - The stage takes the clock, reset and scan enable of one release 1.0
+       flop whose leaf has a free load. The port side's reset tree (about
+       270 pins split by halves) has 18 of its 46 leaves at 8 pins, and the
+       scan enable tree was buffered to the same limit, so a parser flop
+       beside a neighbour with a free clock leaf can land on a full reset
+       or scan enable leaf. A ninth load fails the sign-off fanout check,
+       as a clock leaf with 10 loads did in run 007.
+     - Minor
+     - Each of the three nets is chosen on its own, the nearest leaf of the
+       flop's clock gate, reset region or scan enable tree with fewer than
+       8 loads. Where none is near, a copy of the nearest full leaf's buffer
+       at the tree's usual depth is added on that buffer's own input, and
+       counted. The packer's clock leaves have 2 free loads for 7 new flops,
+       so the clock tree gains leaf buffers, which the frozen check lists.
+       The packer record has no reset, so its reset pins are tied as its
+       neighbours' are.
+     - Sign-off ``electrical`` (fanout) and ``frozen`` (clock tree)
+   * - E9
+     - ``6_final.odb`` has fill cells in every free site. With every release
+       1.0 cell locked, fill included, a new cell finds no site. Taking out
+       all fill and filling again, as the post-route repair stage does,
+       replaces every fill cell of the die under a new name, which the
+       frozen check counts as removed and added cells, far above the goals
+       of 20 and 300.
+     - Minor
+     - The stage takes out the fill, puts each new cell into a free run of
+       fill near its target, and fills the gaps again. The frozen check
+       counts no fill cell in either figure.
+     - Sign-off ``frozen`` (placement, cells removed)
+   * - E10
+     - The estimate of 800 nets counts only nets whose pins change. On a
+       routed block the detailed router also moves neighbouring wires and
+       clock trunks, and release wires over a former fill gap block the new
+       cell's pin access and must move too. An incremental route can also
+       stop on a pin without access (DRT-1231) until untouched nets lose
+       their wires.
+     - Minor
+     - The nets rerouted are counted on a trial run of the stage, and the
+       estimate is set from it, before the figure becomes a goal.
+     - Sign-off ``frozen`` (nets rerouted)
+   * - E11
+     - Each new flop joins its neighbour's chain, and the chains are
+       horizontal bands with chain 15 the southmost. The 21 flops of the
+       parser, dispatcher and packer all go to chain 15, and the 42 of the
+       engines to the chains at the height of each engine's pass control.
+       No chain grows by 3 to 5, so the goal fails while the chains are
+       sound (the longest grows by at most 42 of about 2,382 flops, 1.8%,
+       within the 5% balance).
+     - Minor
+     - The row gives the growth by chain and the 5% balance as the bound.
+       The chain lengths go to the chip with the netlist, because the scan
+       patterns must be generated again.
+     - ``make scan-shift`` (chain trace, balance and shift)
+   * - E12
+     - A count that adds 1 for an ``in_sop`` with ``in_eop`` inside an open
+       packet, that wraps from 126 + 2 to 0, or that counts a malformed
+       code-3 configuration twice passes every run as it stands.
+       ``malformed`` has no one-beat packet inside an open packet and never
+       drops more than 4 packets between frames, and the sign-off mutant
+       count is already at 16 of 20 against its bar of 70%.
+     - Serious
+     - ``malformed`` gains a one-beat packet inside an open frame and inside
+       an open configuration (2 each), malformed code-3 configurations that
+       count once, saturation at 130, at 126 + 2, at 300 and at exactly 127,
+       and a frame right after with a fresh count.
+     - Testbench run ``malformed``; sign-off ``mutants``
+   * - E13
+     - One count register per engine instead of per frame buffer, or a
+       count that reset does not clear, can pass every run as it stands.
+       ``config_queue`` drops nothing, so every waiting frame reports 0,
+       ``reset_input`` drops nothing before its reset, and only ``random``
+       can queue two frames with different counts in one engine, by chance.
+     - Minor
+     - ``config_queue`` queues frames in both buffers of both engines, each
+       with a count of its own (1, 0, 3, 6 and 0). ``reset_input``,
+       ``reset_decode`` and ``reset_output`` drop packets before their reset,
+       which are lost, and ``reset_decode``, ``reset_output`` and ``idle``
+       make the first beat after reset a one-beat packet, so the next frame
+       reports 1.
+     - Testbench runs ``config_queue`` and ``reset_input``
+
+Checked and found sound
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- A one-beat packet inside an open packet adds 2, and no beat can add more,
+  because a beat that completes a packet never has ``in_sop``.
+- A code-3 configuration that is also malformed counts once, because the
+  discard needs a complete packet and the drop an incomplete one.
+- No drop can fall on a frame's last beat, so the count taken there equals
+  the count at its ``in_sop`` with that beat's drop included.
+- Saturation at 127 with an add of 0, 1 or 2, and the count of 0 for a frame
+  right after another.
+- A drop on the first beat after reset, and a reset while a count is
+  pending. The parser count clears with the port side and the buffer
+  counts with the engines, and all are released on one edge.
+- Frames waiting in both buffers of both engines. An engine starts a frame
+  only after its result record has been released, and the packer copies the
+  record when it starts the frame, so each status word keeps its own count.
+- Output held. The status word is formed in the capture register before the
+  packer record can be loaded again, and waits in the skid and output
+  registers.
+- Test mode. The count clears through the bypassed reset, and needs no SRAM,
+  so the ``test_mode`` run can check it in the status words.
+- Clock gating. The result records load at a frame's finish while the
+  engine clock runs, the buffer counts use the free-running clock as the
+  other buffer fields do, and the packer's gate enable covers the record's
+  load.
+- Reset leaves in the engines (4 or 5 pins each) have room for the new
+  flops, and recovery on the port side has 0.675 ns in hand.
+- Hold on the new scan links, repaired with new cells that the estimate
+  counts.
+- The 63 flops of the plan's table, once the count stays out of the claim
+  register (E3).

@@ -236,8 +236,53 @@ Bits     Field
 22:20    iterations performed, 1 to 4
 23       1 where early stop ended the decoding
 24       engine that decoded the frame
-31:25    zero
+31:25    dropped-packet count of the frame, 0 to 127 (below)
 =======  =============================================================
+
+Dropped-packet count
+~~~~~~~~~~~~~~~~~~~~
+
+Bits 31:25 of a status word give the number of packets that the parser
+dropped or discarded after the previous frame that was not dropped and
+before this frame, so that the framer can tell a frame lost on the link
+from one that the block dropped. Release 1.0 of the block gives 0 there.
+
+The parser keeps one count, which starts at 0 at the release of reset:
+
+- Each frame or configuration packet dropped as listed under Malformed
+  packets adds 1, at the beat where it is dropped (the ``in_sop`` beat of
+  the next packet, the beat with an early ``in_eop``, or a last beat with
+  ``in_eop`` low).
+- Each configuration packet discarded for a code of 3 adds 1, at its last
+  beat.
+- A packet counts once. A configuration packet that is malformed is
+  dropped, whatever its codes.
+- Beats discarded outside a packet are not packets and add nothing.
+- The count saturates at 127.
+
+A frame that is not dropped takes the count at its last beat, and the count
+restarts from 0 at the next beat. The frame keeps the count it took until its
+status word leaves, as it keeps its configuration, so frames that wait in
+frame buffers or alternate between the engines each report their own count.
+The count is 0 for a frame that follows another frame with no packet dropped
+in between.
+
+Events can meet on one beat:
+
+- An ``in_sop`` beat inside an open packet drops that packet and starts the
+  next one, which is counted on its own. If the new packet is dropped on the
+  same beat (``in_eop`` on its first beat, which is early for both packet
+  kinds), the beat adds 2.
+- A drop on the first beat accepted after reset counts for the first frame.
+- Drops while ``out_ready`` is low count for the next frame that is not
+  dropped, as any others, and never for a frame accepted before them that
+  still waits for its status word.
+
+Reset clears the count with the other control registers of the port side,
+so packets dropped before a reset are not reported after it, and the first
+frame after reset counts from the release of reset. Frames that were under
+way at reset, in the input, in the engines or in the output, are lost with
+their counts, and a frame packet cut by the reset is not counted.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -264,7 +309,8 @@ every register:
   stream;
 - both engines are idle and both frame buffers of each engine are free;
 - the configuration in effect returns to its reset values (above), the
-  sequence number to 0 and the next engine to engine 0.
+  sequence number and the dropped-packet count to 0 and the next engine to
+  engine 0.
 
 A frame packet or output packet that was under way is lost. The first
 ``in_sop`` beat after reset starts a new packet, and beats that arrive
@@ -290,7 +336,14 @@ Requests that meet
    * - ``in_sop`` inside a packet
      - The open packet is dropped and the new one starts.
    * - ``in_eop`` early or missing
-     - The packet is dropped (Malformed packets).
+     - The packet is dropped (Malformed packets), and the status word of the
+       next frame that is not dropped counts it (Dropped-packet count).
+       Frames accepted before it do not.
+   * - ``in_sop`` with ``in_eop`` inside an open packet
+     - Both the open packet and the one-beat packet are dropped, and the
+       count rises by 2.
+   * - Over 127 packets dropped between two frames
+     - The status word of the second frame gives 127.
    * - ``in_cfg`` changes inside a packet
      - Ignored. The packet kind is fixed at ``in_sop``.
    * - Engine 1 finishes before engine 0

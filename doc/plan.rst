@@ -447,3 +447,125 @@ Budgets
      - 40 cycles (above).
    * - Frame interval
      - 1,350 cycles an engine, one frame every 675 cycles at the ports.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 reports the dropped-packet count in bits 31:25 of the status
+word (Interface, Dropped-packet count). Release 1.0 is already with the chip,
+so the change is made as a functional ECO on its routed database, and
+release 1.0 stays buildable as it is. The RTL, model and testbench changes
+are one patch set under ``eco/``, which the build applies to a copy of the
+sources.
+
+The count is a new register in the parser. The dispatcher's load register
+takes it at the frame's last beat and sends it to the engines beside the
+frame record, as a 7-bit signal of its own (``frame_load_drops``), and a
+count register beside each frame buffer takes it with that buffer's load
+enable. The count stays out of ``frame_cfg_t``, because the dispatcher's
+claim register of that type is loaded at ``in_sop`` and would gain 7 kept
+flops. From the frame buffer the count travels as the first field of the
+result record (``result_info_t``) to the packer, which puts it into the
+status word. As the first field it leaves the bit numbers, and so the names,
+of the record's existing flops as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Unit
+     - New flops
+     - Logic
+   * - Parser count
+     - 7
+     - drop and discard events, an add of 0, 1 or 2 that saturates at 127,
+       clear at a frame's last beat
+   * - Dispatcher load register
+     - 7
+     - load enable at a frame's last beat
+   * - Frame buffer counts, two an engine
+     - 28
+     - load enables, as the buffers' records
+   * - Result records, one an engine
+     - 14
+     - selection of the active buffer, load enable
+   * - Packer record
+     - 7
+     - engine selection, load enable
+   * - Status word, bits 31:25
+     - 0
+     - the capture register's bits 31:25 (``d_data_q``) take the packer
+       record in place of zero
+
+The ECO is a scripted stage on release 1.0's ``6_final.odb``:
+
+- Synthesize the patched RTL with release 1.0's script. Registers keep
+  their names, so the registers of the two netlists pair by name, and the
+  stage stops if a release 1.0 register or SRAM is missing from the new
+  netlist.
+- Simulate the routed netlist and the new one with the same random values on
+  every register output, input port and SRAM output. Take as changed each
+  new register and each register, port or SRAM input whose next value
+  differs, and copy the fan-in cone of each from the new netlist into the
+  database. A cone stops at a net whose values equal those of a release 1.0
+  net, and uses that net, unless the values are 1 or 0 on fewer than 1 in 32
+  of the patterns. The equivalence proof of the final netlist with the
+  patched RTL decides whether the patch is right.
+- Remove the cells that then drive nothing and make each new flop a scan
+  flop. Its clock, reset and scan enable are chosen one at a time, each the
+  nearest leaf net of its clock gate, reset region or scan enable tree with
+  fewer than 8 loads, the library's fanout limit, within 150 um for the
+  clock and 400 um for the others. Where there is none, a copy of the
+  nearest leaf buffer is added on that buffer's own input, so that it sits
+  at the same level of the tree. The packer record has no reset, so its
+  reset pins are tied high as its neighbours' are. Each new flop joins the
+  scan chain of a flop on its clock leaf, just ahead of it.
+- Take out the fill cells and place each new cell in a free run of fill
+  nearest its target, with every other release 1.0 cell locked.
+- Repair design rules and setup on the new nets, and hold on the new paths,
+  with every release 1.0 cell under dont_touch, so that only new cells are
+  added or sized. The flow's post-route repair stage is not run on this
+  database.
+- Route the nets whose pins changed, fill the gaps, and write the DEF, GDS
+  and netlist.
+
+Release 1.1 is signed off with a configuration of its own. It reads the
+patched sources and the test cases of the patched model, and takes the
+patched netlist as the synthesized one, so that the equivalence check
+compares the layout with the new function. Its frozen check starts from
+release 1.0's routed database and keeps the ports, pins, pin order, outline,
+placement and clock tree, with the removed gates, the new flops and the new
+clock leaf buffers listed as exceptions. Fill is not counted. The estimate below is the bound
+that this sign-off holds as its goals, one a figure.
+
+The first estimate was 300 cells added and 800 nets rerouted. It counted
+one cell for each load enable, where synthesis maps each to an AND-OR-invert
+and an inverter, and it left out the clock leaves, since most leaves near the
+new flops already drive 8 flops, and the repeaters on the new record bits
+between the south band and the engines. Nets rerouted are the new nets, about
+one per new cell, the release 1.0 nets that gain or lose a pin (clock and
+reset leaves, scan enables, scan links and the signals that the new logic
+reads), and the wires beside them that the detailed router moves. A trial of
+the stage on the patched synthesis (run 016) added 379 cells, 328 from the
+patch and 51 repeaters on new wires over 300 um, and rerouted 934 nets. The
+bounds below allow for that and for a few hold buffers and antenna diodes.
+
+=========================  ========
+Figure                     Estimate
+=========================  ========
+Cells added                400
+Cells removed              30
+Cells resized              0
+Cells moved                0
+Nets rerouted              1,000
+=========================  ========
+
+The 63 new flops join the chains of their clock leaves, so the chains in the
+south band and at the engines' pass control grow by 2 to 21 flops and the
+others not at all. Every chain stays within 5% of the mean. The chain lengths
+go to the chip with the netlist, because the scan patterns must be generated
+again.
+
+The ports, the pins and their order, the outline and every release 1.0
+cell's place stay as they are. The clock tree keeps its cells, and gains the
+new flops and the new leaf buffers as sinks.
