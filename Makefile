@@ -239,6 +239,7 @@ signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/tpd.toml --early $(BUILD)/3_place.def --out $(SIGNOFF_EARLY_DIR)
 
 include flow/views.mk
+include flow/eco.mk
 
 # EQUIVALENCE
 # The netlist of the last stage database that exists is compared with the RTL in functional mode, with the scan

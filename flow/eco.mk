@@ -1,0 +1,122 @@
+# RELEASE 1.1 ECO
+# Release 1.1 is a functional ECO on release 1.0's routed database. The patches under eco/ go onto a copy of the
+# sources in $(ECO_SRC), whose synthesis is the new netlist. flow/scripts/eco_patch.py finds the cells that make
+# the routed netlist equal to it, and flow/eco/eco.tcl adds, places and routes them on release 1.0's 6_final.odb.
+# Release 1.0's build in $(BUILD) stays as it is.
+ECO_BUILD := build/tpd_eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_COPIED := $(shell find rtl model tb tests scripts tools flow constraints -type f -not -name '*.pyc') design.json \
+	Makefile
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_START := $(BUILD)/6_final.odb
+
+.PHONY: eco-src eco-synth eco eco-gds eco-reports eco-views eco-equivalence eco-checks
+
+# The ECO's rules stay out of the sessions that run release rules on its folder.
+ifneq ($(BUILD),$(ECO_BUILD))
+
+eco-src: $(ECO_SRC)/.patched
+eco-synth: $(ECO_BUILD)/1_synth.v
+eco: $(ECO_BUILD)/6_final.odb
+eco-gds: $(ECO_BUILD)/6_final.gds
+
+# PATCHED SOURCES
+# The copy holds the sources, benches, scripts and flow, so that the project's own checks run on it as they run
+# on release 1.0. The case files are generated again by the patched model.
+$(ECO_BUILD)/stamps/src: $(ECO_COPIED) $(ECO_PATCHES) flow/scripts/eco_design.py FORCE
+	$(stamp)
+
+$(ECO_SRC)/.patched: $(ECO_BUILD)/stamps/src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(ECO_SRC) && python3 model/gen_cases.py > /dev/null
+	python3 flow/scripts/eco_design.py design.json $(ECO_SRC) $(ECO_BUILD)/design.json
+	touch $@
+
+# SYNTHESIS
+$(ECO_BUILD)/stamps/1_synth: $(ECO_SRC)/.patched $(ECO_RTL) tools/synth.tcl tools/tools.mk constraints/tpd_func.sdc FORCE
+	$(stamp)
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/stamps/1_synth
+	@mkdir -p $(ECO_BUILD)/logs
+	KIT=ihp SYNTH_DIR=$(ECO_BUILD)/synth RTL_FILES="$(ECO_RTL)" $(SYNTH_RUN) > $(ECO_BUILD)/logs/1_synth.log 2>&1 \
+		|| (tail -20 $(ECO_BUILD)/logs/1_synth.log; exit 1)
+	cp $(ECO_BUILD)/synth/tpd.v $@
+
+# PATCH
+# Connection dumps of both netlists, and the edits between them with their report.
+$(ECO_BUILD)/eco/start.dump: $(ECO_START) flow/eco/dump.tcl flow/tpd/setup.tcl
+	@mkdir -p $(@D) $(ECO_BUILD)/logs
+	BUILD_DIR=$(ECO_BUILD) ECO_DUMP_IN=$< ECO_DUMP_OUT=$@ $(PNR) flow/eco/dump.tcl > $(ECO_BUILD)/logs/start_dump.log 2>&1 \
+		|| (tail -20 $(ECO_BUILD)/logs/start_dump.log; exit 1)
+
+$(ECO_BUILD)/eco/synth.dump: $(ECO_BUILD)/1_synth.v flow/eco/dump.tcl flow/tpd/setup.tcl
+	@mkdir -p $(@D) $(ECO_BUILD)/logs
+	BUILD_DIR=$(ECO_BUILD) ECO_DUMP_IN=$< ECO_DUMP_OUT=$@ $(PNR) flow/eco/dump.tcl > $(ECO_BUILD)/logs/synth_dump.log 2>&1 \
+		|| (tail -20 $(ECO_BUILD)/logs/synth_dump.log; exit 1)
+
+$(ECO_BUILD)/eco/edits.tcl: $(ECO_BUILD)/eco/start.dump $(ECO_BUILD)/eco/synth.dump flow/scripts/eco_patch.py
+	python3 flow/scripts/eco_patch.py --old $(ECO_BUILD)/eco/start.dump --new $(ECO_BUILD)/eco/synth.dump \
+		--liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --tcl $@ \
+		--report $(ECO_BUILD)/eco/patch.json > $(ECO_BUILD)/logs/eco_patch.log 2>&1 \
+		|| (tail -20 $(ECO_BUILD)/logs/eco_patch.log; exit 1)
+
+# The sign-off configuration's frozen table, committed as signoff/tpd_eco.frozen.toml
+.PHONY: eco-frozen
+eco-frozen: $(ECO_BUILD)/eco/edits.tcl flow/scripts/eco_frozen.py
+	python3 flow/scripts/eco_frozen.py $(ECO_BUILD)/eco/patch.json signoff/tpd_eco.frozen.toml
+
+# ECO STAGE
+$(ECO_BUILD)/stamps/6_final: $(ECO_START) $(ECO_BUILD)/eco/edits.tcl $(FLOW_COMMON) flow/eco/eco.tcl FORCE
+	$(stamp)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/6_final
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	start=$$(date +%s); \
+	BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_EDITS=$(ECO_BUILD)/eco/edits.tcl $(PNR) flow/eco/eco.tcl \
+		> $(ECO_BUILD)/logs/6_final.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/6_final.log; exit 1; }; \
+	echo "run_time_s $$(($$(date +%s) - start))" >> $(ECO_BUILD)/reports/6_final.rpt
+	@test -f $(ECO_BUILD)/6_final.def
+
+$(ECO_BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(GDS_LEF_FILES) \
+		--map-files $(PLATFORM_DIR)/sg13g2.map --reference-dir $$(realpath $(ECO_BUILD))
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=tpd -rd in_def=$(ECO_BUILD)/6_final.def \
+		-rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_BUILD)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/logs/6_final_gds.log 2>&1 \
+		|| (tail -20 $(ECO_BUILD)/logs/6_final_gds.log; exit 1)
+
+# REPORTS, VIEWS AND EQUIVALENCE
+# The release's rules run on the ECO's build folder, with its database taken as made, so that none of release
+# 1.0's stages runs there.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds
+
+eco-reports: $(ECO_BUILD)/6_final.odb
+	$(ECO_MAKE) timing-report reset-report
+
+eco-views: $(ECO_BUILD)/6_final.gds
+	$(ECO_MAKE) views
+
+# The final netlist is proved equal to the patched RTL.
+eco-equivalence: $(ECO_BUILD)/6_final.odb $(ECO_SRC)/.patched
+	$(ECO_MAKE) equivalence EQUIV_STAGE=6_final RTL_FILES="$(ECO_RTL)"
+
+# THE PROJECT'S OWN CHECKS ON THE ECO
+# The layout checks read the ECO's build; the RTL benches run in the patched copy, on its own sources and cases.
+ECO_CHECKS = \
+	python3 flow/scripts/check_stage.py --build $(ECO_BUILD) --pending signoff/pending; \
+	python3 flow/scripts/check_clock.py --build $(ECO_BUILD); \
+	python3 flow/scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(ECO_BUILD)/6_final.def; \
+	bash tools/scan_shift.sh $(ECO_BUILD)/6_final.v; \
+	bash $(ECO_SRC)/scripts/check_loop.sh; \
+	bash $(ECO_SRC)/tools/check_xprop.sh; \
+	bash $(ECO_SRC)/tools/clock_gate_bench.sh; \
+	bash $(ECO_SRC)/tools/access_bench_fault.sh
+
+endif
