@@ -296,12 +296,13 @@ layout-picture: $(BUILD)/6_final.odb flow/tpd/image.tcl
 		openroad -exit -no_splash flow/tpd/image.tcl > $(BUILD)/logs/layout_picture.log 2>&1
 
 # SIGN-OFF
-# The whole block from its sources to the GDS and its views, the sign-off command with the release bars, and the
-# project's own checks. It runs outside CI; signoff/pending lists what it still finds open. Every step runs even when an earlier one fails, and the target
+# Release 1.0's sign-off: the whole block from its sources to the GDS and its views, the sign-off command with the
+# release bars, and the project's own checks. Release 1.1's is make signoff, in flow/eco.mk. Both run outside CI;
+# signoff/pending lists what they still find open. Every step runs even when an earlier one fails, and the target
 # fails if any did. SIGNOFF_ARGS passes further options to the sign-off command (--record renews runs/signoff.csv).
 SIGNOFF_ARGS ?=
-.PHONY: signoff
-signoff: $(BUILD)/6_final.gds views timing-report reset-report
+.PHONY: signoff signoff-1.0
+signoff-1.0: $(BUILD)/6_final.gds views timing-report reset-report
 	@failed=""; \
 	run() { echo "== $$*"; "$$@" || failed="$$failed; $$*"; }; \
 	run signoff run signoff/tpd.toml --release -j 2 --out build/signoff/tpd $(SIGNOFF_ARGS); \

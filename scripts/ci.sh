@@ -6,20 +6,18 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 logs=build/ci
 mkdir -p "$logs"
-passed=0
-failed=0
-failures=()
+results=$logs/results.txt
+: > "$results"
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo "$name pass" >> "$results"
     printf '%-24s pass  %5d s\n' "$name" $((SECONDS - start))
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "$name FAIL" >> "$results"
     printf '%-24s FAIL  %5d s  (%s)\n' "$name" $((SECONDS - start)) "$logs/$name.log"
     tail -n 15 "$logs/$name.log" | sed 's/^/    /'
   fi
@@ -36,7 +34,18 @@ step access-bench make access-bench-fault
 
 # LAYOUT
 step flow make gds NUM_THREADS=8
-step views make views NUM_THREADS=8
+
+# RELEASE 1.1 ECO
+# The ECO branch runs beside the views on release 1.0's finished database, which it takes as made, and prints
+# its steps when the views are done.
+(
+  step eco-function signoff run signoff/tpd_eco.toml --only lock,design,bench -j 4 --out build/ci/signoff-eco-function
+  step eco make eco-gds NUM_THREADS=6 -o build/tpd/6_final.odb
+  step eco-equivalence make eco-equivalence NUM_THREADS=4 -o build/tpd/6_final.odb
+) > "$logs/eco-branch.txt" 2>&1 &
+eco_branch=$!
+
+step views make views NUM_THREADS=4
 step views-check make check-views
 step views-check-fault make check-views-fault
 step views-rebuilt signoff run signoff/tpd.toml --only rebuilt --out build/ci/signoff-rebuilt
@@ -47,5 +56,12 @@ step signoff-early make signoff-early
 step equivalence make equivalence
 step scan-shift make scan-shift
 
+wait $eco_branch
+cat "$logs/eco-branch.txt"
+# The scan testbench's folder is shared, so the ECO's chains are shifted after release 1.0's.
+step eco-scan-shift bash tools/scan_shift.sh build/tpd_eco/6_final.v
+
+passed=$(grep -c ' pass$' "$results" || true)
+failed=$(grep -c ' FAIL$' "$results" || true)
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

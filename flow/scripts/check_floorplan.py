@@ -115,7 +115,7 @@ def read_def(path):
             "special_layers": special_layers, "nets": nets}
 
 
-# Follows each scan_in port through buffers and inverters to scan data pins, flop by flop, to a scan_out port.
+# Follows each scan_in port through buffers, inverters and delay cells to scan data pins, flop by flop, to a scan_out port.
 def trace_chains(design):
     components = design["components"]
     net_of = {}
@@ -141,7 +141,7 @@ def trace_chains(design):
                         end = pin
                     elif inst in components and pin == "SCD":
                         reached.append(inst)
-                    elif inst in components and re.match(r"^sg13g2_(buf|inv)_", components[inst]["master"]) and pin == "A":
+                    elif inst in components and re.match(r"^sg13g2_(buf|inv|dlygate4sd\d)_", components[inst]["master"]) and pin == "A":
                         output = net_of.get((inst, "X")) or net_of.get((inst, "Y"))
                         if output:
                             pending.append(output)
