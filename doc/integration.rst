@@ -19,6 +19,35 @@ command on that layout, "flow, run 012" for the flow's reports of it, and
 "run 010" for the few that were measured on the layout before the reset
 trees changed and were not measured again.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the dropped-packet count in bits 31:25 of every status
+word (Interface, Dropped-packet count), which release 1.0 gives as zero. It
+is an ECO on release 1.0's routed database, so for the chip:
+
+- The ports, the pins with their shapes, places and order, and the outline
+  are unchanged, as are the supply straps (frozen check, run 016). The LEF
+  abstract in ``views/1.1`` carries the same pins.
+- Port timing keeps its budgets, and every mode and corner meets them. The
+  worst setup at slow moved from +0.0548 to +0.0529 ns and the worst hold at
+  fast stayed +0.0792 ns (sign-off, runs 015 and 016). The timing models in
+  ``views/1.1`` are rebuilt from the ECO's layout.
+- 63 flops were added and went into scan chains 10 to 15, which now hold
+  2,384, 2,396, 2,390, 2,394, 2,388 and 2,401 flops; the others keep 2,381
+  or 2,382 (``tools/scan_shift.sh`` on the ECO's netlist, run 016). A load
+  takes 2,401 shift cycles, 96.0 us at 25 MHz, and the chip's scan patterns
+  must be generated again from the release 1.1 netlist.
+- The clock tree keeps its cells and gains 9 leaf buffers beside full
+  leaves. Insertion delay (2.709 ns latest) and the SRAM clock lead (0.637
+  ns) are as before (flow, run 016).
+- Power has not been measured on release 1.1. The change is 379 cells on
+  235,251, so we expect it within 1% of release 1.0's 376.2 mW; this is an
+  estimate, not a result.
+
+The rest of these notes describe release 1.0 and hold for release 1.1 but
+where this section says otherwise.
+
 Pins
 ----
 

@@ -60,6 +60,61 @@ and checks that the stream outputs do not change between edges, which a
 design clocked on the wrong edge would break. The twelve runs take about
 3 s together in Verilator.
 
+Release 1.1 testbench
+---------------------
+
+Release 1.1's model, case generator and testbench are in the patch set
+under ``eco/`` and were written from the interface specification's
+Dropped-packet count, not from the RTL. The model keeps one count and puts
+it into each status word. The testbench also works out the count for each
+frame from the input stream itself, checks it against the case file when it
+loads, and compares bits 31:25 of every status word with it, naming the
+dropped-packet count in the message. A new input command (``0x5``) holds
+``out_ready`` low for a given number of cycles while the input goes on; only
+``backpressure`` uses it, since the access and clock gate testbenches do not
+know it. A new assertion checks that ``in_ready`` stays high inside an open
+packet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Drops
+   * - ``workload``
+     - One-beat configuration packets, ``in_sop`` inside an open
+       configuration, 7 drops on the beat after a frame's last beat, both
+       engines busy. No frame packet is dropped there, since the frame
+       interval is timed from frames' ``in_sop`` beats; it stays 563 cycles.
+   * - ``codes``
+     - Code 3 in the row field, the column field and both.
+   * - ``early_stop``
+     - ``in_sop`` inside an open configuration.
+   * - ``config_queue``
+     - Frames waiting in both buffers of both engines with counts of their
+       own (1, 0, 3, 6, 0).
+   * - ``backpressure``
+     - Drops while the output is held for 5,000 and 2,500 cycles, 150 of
+       them between two frames (127 reported).
+   * - ``malformed``
+     - Every kind on its own, one-beat packets inside an open frame and
+       configuration (2 each), malformed code-3 configurations counting
+       once, saturation at 130, at 126 + 2, at 300 and at exactly 127.
+   * - ``reset_input``, ``reset_decode``, ``reset_output``
+     - Drops lost at reset, and a one-beat packet as the first beat after
+       it.
+   * - ``idle``, ``test_mode``, ``random``
+     - A drop on the first beat after reset, drops across idle gaps and in
+       test mode, and a random mix before most frames.
+
+All twelve runs pass on the patched RTL in Verilator and in the simulator,
+and all twelve fail on release 1.0's RTL at the first status word with a
+count, naming the field. The generator was also run against 19 wrong
+counting rules, and each changed at least one status word of the runs. The
+bench's own count and the model come from one reading of the
+specification, so they catch coding faults and not a misreading. Sign-off's
+coverage, mutants and gate simulation have not run on release 1.1.
+
 Own checks
 ----------
 

@@ -152,3 +152,12 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - 39 gcells (run 012)
      - 0 (router and sign-off)
      - 235,251
+   * - 016
+     - 305a1d5, 7b5010a
+     - release 1.1 ECO on release 1.0's routed database; sign-off by groups, whole run not yet
+     - +0.053 (sign-off)
+     - 0
+     - +0.079 (fast, sign-off)
+     - n/a (incremental)
+     - 0 (router)
+     - 235,609

@@ -11,10 +11,15 @@ Hadamard transform with seven two-port 256 x 32 SRAMs, take alternate
 frames. The design was first built on sky130, which is kept as a synthesized
 reference.
 
-This is release 1.0 of the block. The chip is handed GDS, a LEF abstract,
-Liberty timing models at the slow and fast corners, netlists, SPEF and SDC,
-all written by `make views` from the routed database; the abstract and the
-timing models are also committed under [views/](views/README.rst), and
+This is release 1.1 of the block. It is release 1.0 (commit 778eb9a) with
+the number of packets that the parser dropped in bits 31:25 of each status
+word, made as a functional ECO on release 1.0's routed database: the RTL,
+model and testbench changes are the patch set under [eco/](eco/), and no
+release 1.0 cell moved. The chip is handed GDS, a LEF abstract, Liberty
+timing models at the slow and fast corners, netlists, SPEF and SDC, all
+written by `make eco-views` (release 1.0: `make views`) from the routed
+database; the abstracts and timing models of both releases are committed
+under [views/](views/README.rst), and
 [doc/integration.rst](doc/integration.rst) gives what the chip needs to know.
 
 ![placed block](runs/placed.png)
@@ -26,99 +31,92 @@ stream pins in red at the middle of the south edge.
 
 ## Targets and results
 
-Release 1.0 is commit 778eb9a. Its figures come from the release run
-(run 015: `make signoff` from a clean checkout of that commit, with the
-release bars), where the sign-off command gives one, else from the flow's
-own reports of the same layout (run 012, whose final DEF is identical),
-marked (flow). Later commits add tests, reports and documents, and leave
-the RTL, the constraints and the layout stages as they are.
+Release 1.1 is commit 7b5010a, and its figures come from run 016: the ECO
+stage on release 1.0's build and the sign-off command on the ECO by groups,
+without the release bars, where it gives one, else the flow's own reports
+of the same layout on OpenROAD's extraction, marked (flow). Release 1.0's
+figures (commit 778eb9a, run 015) are in run 015's record. Later commits
+add documents only.
 
 | Target (slow corner, 1.08 V, 125 C; hold also at fast) | Limit | Result |
 |---|---|---|
-| Core clock, setup with 5% OCV and 0.2 ns uncertainty | 6.51 ns, WNS >= 0 | +0.055 ns (run 015) |
-| Hold with 50 ps uncertainty, slow / fast | >= 0 | +0.262 / +0.079 ns (run 015) |
-| Input / output delay | 2.6 / 3.3 ns from the mean clock arrival | met, worst output hold +0.200 ns at fast; port register skew 0.110 ns (run 015) |
-| Insertion delay | 3.0 ns or less | 2.41 ns (mean register clock arrival at slow, run 015); 2.709 ns latest (flow, clock check of run 015) |
-| SRAM clock lead over the flops | 0.5 ns or more (design review R5) | 0.636 ns (flow, clock check of run 015) |
-| Starting utilization, scan flops counted | 62% | 62.1% (core 3511.68 x 2336.04 um, die 3572.16 x 2381.40 um; floorplan check, run 015) |
-| Die area (frozen outline) | 8,506,742 um2 or less | 8,506,741.8 um2 (run 015) |
-| Power, testbench workload, typical corner | none | 376.2 mW (run 015) |
-| Static IR drop per rail | 3% or less | 0.125% VDD, 0.134% VSS, supplies ideal at the block's TopMetal1 pins (run 015) |
-| Group loop, first read to last extrinsic write | 40 cycles or less | 40 (column groups), 26 (row groups), every code pair (group loop check, run 015) |
-| Frame interval, four iterations, early stop off | 675 cycles or less | 563 cycles (testbench workload, run 015) |
-| Frame decode, one engine, four iterations | 1,350 cycles or less | 1,193 cycles (run 010; RTL and bench unchanged) |
-| Synthesized cells | 230,000 (locked ceiling) | 175,030, of which 38,109 flops and 14 SRAMs (synthesis of run 012) |
-| Router violations, antennas, DRC, LVS | 0 | 0, 0 (flow); antenna, DRC and LVS clean (run 015) |
-| Mutants caught, all / control | 85% / 70% | 100% / 80% (run 015) |
-| Line and branch coverage | 90% | passed (run 015) |
-| Flow against sign-off, worst setup and hold per mode and corner | within 10 ps | within 0.9 ps on OpenROAD's extraction (run 014, and on run 015's build) |
+| Core clock, setup with 5% OCV and 0.2 ns uncertainty | 6.51 ns, WNS >= 0 | +0.053 ns (run 016) |
+| Hold with 50 ps uncertainty, slow / fast | >= 0 | +0.262 / +0.079 ns (flow, run 016); +0.079 ns worst (run 016) |
+| Input / output delay, port register skew | 2.6 / 3.3 ns from the mean clock arrival | met (sdc, clocks and slack checks, run 016) |
+| Insertion delay | 3.0 ns or less | 2.709 ns latest (flow, clock check of run 016) |
+| SRAM clock lead over the flops | 0.5 ns or more (design review R5) | 0.637 ns (flow, clock check of run 016) |
+| Die area (frozen outline) | 8,506,742 um2 or less | unchanged from release 1.0, 8,506,741.8 um2 (frozen check, run 016) |
+| ECO: cells added, removed, resized, moved | 400, 30, 0, 0 or less (plan) | 379, 21, 0, 0 (frozen check, run 016) |
+| ECO: nets rerouted | 1,000 or less (plan) | 934 (frozen check, run 016) |
+| ECO: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | passed (frozen check, run 016) |
+| Equivalence with the patched RTL | proved | sign-off's equiv passed, and the own proof in 55 s (run 016) |
+| Power, testbench workload, typical corner | none | not run on release 1.1 (release 1.0: 376.2 mW, run 015) |
+| Static IR drop per rail | 3% or less | not run on release 1.1 (release 1.0: 0.125% / 0.134%, run 015) |
+| Group loop, first read to last extrinsic write | 40 cycles or less | unchanged RTL of the engines' datapath; check of the patched copy in run 016 |
+| Frame interval, four iterations, early stop off | 675 cycles or less | 563 cycles (bench, run 016) |
+| Synthesized cells | 230,000 (locked ceiling) | 175,093 (175,030 of release 1.0 and 63 flops) |
+| Router violations, antennas, DRC, LVS | 0 | 0, 0, 0 unrouted (flow, run 016); DRC, LVS and antenna of sign-off not run on release 1.1 |
+| Mutants caught, line and branch coverage | 85% / 70%, 90% | not run on release 1.1 (release 1.0 passed, run 015) |
 
 ## Status
 
-Release 1.0 (commit 778eb9a) is **signed off**. `make signoff` from a
-clean checkout of it gave `SIGNOFF PASS tpd: 32 passed; not applicable:
-frozen, levels` with the release bars, and every own check passed (run
-015). `signoff/pending` lists what stays open as the project's own rows;
-no check of the sign-off command fails. The kit's extra design rules are
-left out of a release of this size by the sign-off command, and ran on the
-release layout after the release run with no marker (run 015).
+Release 1.1 (commit 7b5010a) is **not signed off**. The ECO's whole
+sign-off with the release bars (`make signoff`, about 3 hours from a clean
+checkout) has not run. The groups that ran on the ECO passed: lock,
+rebuilt, design, bench, structure, crossings, frozen, equiv, electrical,
+parasitics, corners, slack, exceptions, clocks, constrained and sdc (run
+016), and the five ECO goals were met. `signoff/pending` lists what stays
+open.
 
-RTL freeze: commit cdce043. From there on an RTL change needs a reason from
-a report, a review or a failing test. The outline is frozen with it: die
-3572.16 x 2381.40 um, core 3511.68 x 2336.04 um, stream pins on the south
-edge in the order of `flow/tpd/pins_south.txt`. The locked limits hold the
-die area as a goal, which the outline meets.
+Release 1.0 (commit 778eb9a) stays **signed off** (`SIGNOFF PASS tpd: 32
+passed`, run 015), and `make signoff-1.0` still rebuilds and signs it off:
+its RTL, testbench, model and layout scripts are unchanged.
 
-Closed in this release:
+RTL freeze: commit cdce043, and the outline with it: die 3572.16 x 2381.40
+um, core 3511.68 x 2336.04 um, stream pins on the south edge in the order
+of `flow/tpd/pins_south.txt`. Release 1.1 changes the RTL only through the
+patch set under `eco/`, for the reason given in the interface
+specification's Dropped-packet count.
 
-- Release 1.0 passes the whole sign-off with the release bars and every
-  own check (run 015).
-- The kit's extra design rules found no marker on the release layout
-  (run 015) nor on run 010's (run 011). Density is the chip's, after its
-  fill.
-- The flow times each mode and corner as sign-off does, and its timing
-  reports on OpenROAD's extraction of the final DEF agree with sign-off
-  within 0.9 ps in every mode and corner, setup and hold (run 014; `make
-  compare-signoff`). On the router's own extraction hold agrees within
-  1.3 ps and setup at typical and fast within 10 ps (run 012).
-- Each of the engines' and the port side's reset nets is a designed tree
-  whose cells all survive to the routed block, with recovery +0.675 ns at
-  slow (run 012; `make reset-report`).
-- Every control mutant that survives the sign-off bench is answered: the
-  engine clock gate held open is caught by the clock gate testbench, an
-  extrinsic SRAM read in a frame's first pass and a store load without a
-  vector by the access testbench, and the packer register without reset is
-  proved equivalent. The three caught ones are planted as faults that
-  sign-off runs (`doc/verification.rst`).
-- The plan gives the synthesized size by unit (`doc/plan.rst`, Synthesized
-  size).
-- The views are built by `make views`, checked against each other and the
-  DEF by `make check-views` in CI, and the committed abstract and models
-  are held to the rebuilt ones by sign-off's rebuilt check.
+Closed in release 1.1:
+
+- The specification, the reference model and the testbench give the
+  dropped-packet count, and the twelve runs check it on every status word
+  and cover every kind of drop, saturation, a drop on the first beat after
+  reset, drops with both engines busy and with the output held
+  (`doc/verification.rst`).
+- The plan's ECO method and estimate were reviewed before the RTL was
+  patched (`doc/design_review.rst`, Release 1.1 review).
+- The ECO stage (`make eco`) on release 1.0's `6_final.odb` adds 379 cells,
+  removes 21, moves none, keeps ports, pins, outline, placement and clock
+  tree but for the listed cells, and meets timing as release 1.0 does
+  (run 016). Its final netlist is proved equal to the patched RTL, also as
+  a CI step.
 
 Open and known limits:
 
-- The post-route repair still times on the router's extraction, which
-  reads setup at slow 23.5 ps (func) and 16.0 ps (shift) worse than
-  sign-off; three settings of it were tried and none came within 10 ps
-  (run 014). The error is on the safe side. Moving the repair onto
-  OpenROAD's extraction changes the layout and waits for the next one.
-- The sign-off command's count stays at 16 of 20 control mutants (its bar
-  is 70%), since it neither reads the proofs nor runs the clock gate and
-  access testbenches, which catch three of the four survivors; the fourth
-  is proved equivalent (`doc/verification.rst`).
-- The repair still adds repeaters on the long branches of the engines'
-  reset trees: 31 buffers deep at most, in chains of up to 13 (run 012).
-- The block synthesizes to 175,030 cells, above the 150,000 cells known to
+- The ECO's whole sign-off with the release bars has not run, so coverage,
+  mutants, gate simulation, placement, grid, routing, antenna, power, IR,
+  DRC, LVS, faults and the record are not judged on release 1.1.
+- The ECO's equivalence proof was not seen to fail on a bad input: both
+  faults tried ended undecided (run 016).
+- The new flops went into the chains of their clock leaves, so chains 10
+  to 15 grew by 2 to 20 flops (longest 2,401, 0.8% over the mean), and the
+  chip's scan patterns must be generated again.
+- Release 1.0's open items stay open for both releases: the post-route
+  repair times on the router's extraction (23.5 ps pessimistic at slow,
+  run 014), the repair's repeaters on the engines' reset trees (depth 31,
+  chains of 13, unchanged in release 1.1), and `ENGINE_ID` unused behind a
+  lint waiver.
+- The sign-off command's count of control mutants stays at 16 of 20 on
+  release 1.0 (`doc/verification.rst`); it has not run on release 1.1.
+- The block synthesizes to about 175,000 cells, above the 150,000 known to
   fit the sign-off machine at 130 nm (design review R6): the sign-off
-  command runs with `-j 2` and took 2 h 22 min (run 015).
-- `ENGINE_ID` of `tpd_engine` is still unused behind a lint waiver; it goes
-  with the next RTL change that has a reason of its own.
+  command runs with `-j 2`.
 - IR drop assumes ideal supplies at the block's TopMetal1 pins; the chip's
   grid above them adds its drop.
-- The sky130 reference figures (184,636 cells, 1.73 mm2 of cells and
-  2.67 mm2 of SRAM) are estimates, because the sky130 SRAM has a typical
-  view only (port check 1 of run 015).
+- The sky130 reference figures are estimates, because the sky130 SRAM has
+  a typical view only.
 
 ## Building and testing
 
@@ -131,9 +129,12 @@ installed kits (IHP SG13G2, and sky130 for the reference synthesis).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing test: model self-checks and case files, sign-off of function (lock, design, bench, coverage, mutants), the group loop, the flow at full size to the GDS, the views with their check and sign-off's rebuilt check, the stage check against `signoff/pending`, the floorplan check, early sign-off on the placed design, and equivalence of the final netlist with the RTL |
+| `make ci` | the landing test: model self-checks and case files, sign-off of function (lock, design, bench, coverage, mutants), the group loop, the flow at full size to the GDS, the views with their check and sign-off's rebuilt check, the stage check against `signoff/pending`, the floorplan check, early sign-off on the placed design, equivalence of the final netlist with the RTL, and for release 1.1 the ECO's function sign-off, the ECO stage, its equivalence with the patched RTL and its scan shift |
 | `make gds` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, post-route repair, fill and GDS into `build/tpd/` |
-| `make signoff` | the block to its GDS and views, the sign-off command with the release bars, and the project's own checks (outside CI) |
+| `make signoff` | release 1.1: release 1.0 and the ECO to their GDS and views, the sign-off command on the ECO with the release bars, and the project's own checks on it (outside CI) |
+| `make signoff-1.0` | release 1.0 to its GDS and views, its sign-off with the release bars, and the project's own checks (outside CI) |
+| `make eco`, `make eco-gds` | the patched sources, their synthesis, the patch and the ECO stage on release 1.0's routed database, into `build/tpd_eco/` |
+| `make eco-views`, `make eco-equivalence`, `make eco-reports` | release 1.1's views, its proof against the patched RTL, and its timing and reset reports |
 | `make views` | the hand-off views into `build/tpd/views/`; `make views-commit` copies the abstract and the timing models into `views/` |
 | `make check-views` | the views against each other and the DEF (`check-views-fault` shows it failing on a moved and a removed pin) |
 | `make timing-report`, `make reset-report` | the final block in each mode at each corner, timed as sign-off does, and its reset trees |
