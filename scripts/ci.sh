@@ -39,8 +39,8 @@ step flow make gds NUM_THREADS=8
 # The ECO branch runs beside the views on release 1.0's finished database, which it takes as made, and prints
 # its steps when the views are done.
 (
-  step eco-function signoff run signoff/tpd_eco.toml --only lock,design,bench -j 4 --out build/ci/signoff-eco-function
   step eco make eco-gds NUM_THREADS=6 -o build/tpd/6_final.odb
+  step eco-function signoff run signoff/tpd_eco.toml --only lock,design,bench -j 4 --out build/ci/signoff-eco-function
   step eco-equivalence make eco-equivalence NUM_THREADS=4 -o build/tpd/6_final.odb
 ) > "$logs/eco-branch.txt" 2>&1 &
 eco_branch=$!
