@@ -112,8 +112,10 @@ and all twelve fail on release 1.0's RTL at the first status word with a
 count, naming the field. The generator was also run against 19 wrong
 counting rules, and each changed at least one status word of the runs. The
 bench's own count and the model come from one reading of the
-specification, so they catch coding faults and not a misreading. Sign-off's
-coverage, mutants and gate simulation have not run on release 1.1.
+specification, so they catch coding faults and not a misreading. On release
+1.1 sign-off's coverage passed and its mutants caught 30 of 30 and 16 of 20
+control mutants, with release 1.0's four survivors (run 016); its gate
+simulation has not run.
 
 Own checks
 ----------

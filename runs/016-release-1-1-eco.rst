@@ -136,10 +136,26 @@ and found no figure for the frame interval and the die area, whose checks
 (bench, placement) were not in it. The bench ran in a run of its own:
 ``PASS  bench  15 of 15 items passed``, ``bench_frame_cycles=563``.
 
-Not run on the ECO: the sign-off groups bench's coverage, mutants, gatesim,
-size, rtl, placement, macros, grid, routing, antenna, power, ir, drc, lvs,
-faults and record, which the whole run with the release bars takes about
-2.5 hours for.
+A third run took the function groups on the patched sources:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 42 s
+   PASS  coverage     3 of 3 items passed, 53 s
+   PASS  mutants      2 of 2 items passed, 650 s
+   figures: bench_frame_cycles=563
+
+Mutants: all 30 of 30 caught (2 others proved equivalent), control 16 of 20,
+with the same four survivors as release 1.0, which the clock gate and
+access testbenches catch or a proof answers (verification notes, Mutant
+survivors).
+
+Not run on the ECO: the sign-off groups gatesim, size, rtl, placement,
+macros, grid, routing, antenna, power, ir, drc, lvs, faults and record,
+which the whole run with the release bars takes about 2.5 hours for.
+
+``runs/layout-1.1.png`` is the ECO's routed layout, drawn by
+``flow/tpd/image.tcl`` from its final DEF at 5 um a pixel.
 
 Own checks
 ----------
