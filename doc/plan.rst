@@ -561,7 +561,7 @@ Nets rerouted              1,000
 =========================  ========
 
 The 63 new flops join the chains of their clock leaves, so the chains in the
-south band and at the engines' pass control grow by 2 to 21 flops and the
+south band and at the engines' pass control grow by 2 to 20 flops and the
 others not at all. Every chain stays within 5% of the mean. The chain lengths
 go to the chip with the netlist, because the scan patterns must be generated
 again.

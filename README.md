@@ -36,7 +36,7 @@ stage on release 1.0's build and the sign-off command on the ECO by groups,
 without the release bars, where it gives one, else the flow's own reports
 of the same layout on OpenROAD's extraction, marked (flow). Release 1.0's
 figures (commit 778eb9a, run 015) are in run 015's record. Later commits
-add documents only.
+change the CI script and documents only.
 
 | Target (slow corner, 1.08 V, 125 C; hold also at fast) | Limit | Result |
 |---|---|---|
