@@ -54,7 +54,7 @@ change the CI script and documents only.
 | Static IR drop per rail | 3% or less | not run on release 1.1 (release 1.0: 0.125% / 0.134%, run 015) |
 | Group loop, first read to last extrinsic write | 40 cycles or less | unchanged RTL of the engines' datapath; check of the patched copy in run 016 |
 | Frame interval, four iterations, early stop off | 675 cycles or less | 563 cycles (bench, run 016) |
-| Synthesized cells | 230,000 (locked ceiling) | 175,093 (175,030 of release 1.0 and 63 flops) |
+| Synthesized cells | 230,000 (locked ceiling) | 174,951, of which 38,172 flops and 14 SRAMs (synthesis of the patched sources, run 016; release 1.0's: 175,030, run 012) |
 | Router violations, antennas, DRC, LVS | 0 | 0, 0, 0 unrouted (flow, run 016); DRC, LVS and antenna of sign-off not run on release 1.1 |
 | Mutants caught, all / control | 85% / 70% | 100% / 80% (run 016) |
 | Line and branch coverage | 90% | passed (run 016) |
