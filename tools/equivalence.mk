@@ -25,3 +25,15 @@ $(EQUIV_DIR)/$(EQUIV_STAGE).pass: $(EQUIV_DIR)/$(EQUIV_STAGE).yaml $(EQUIV_DIR)/
 		echo "exit $$status after $$(( $$(date +%s) - start )) s" > $(EQUIV_STAGE).time; \
 		tail -1 $(EQUIV_STAGE).out; cat $(EQUIV_STAGE).time; test $$status -eq 0
 	grep -h 'Verdict' $(EQUIV_DIR)/$(EQUIV_STAGE).out | sed 's/.*Verdict: //' > $@
+
+# The same job on a netlist with a planted fault, where only the verdict of a difference passes (exit 1): a
+# proof, no answer, a crash or a run out of budget fails.
+$(EQUIV_DIR)/$(EQUIV_STAGE).differs: $(EQUIV_DIR)/$(EQUIV_STAGE).yaml $(EQUIV_DIR)/inputs/ref.v \
+		$(EQUIV_DIR)/inputs/$(EQUIV_STAGE).v
+	@rm -f $@
+	cd "$$(realpath $(EQUIV_DIR))" && start=$$(date +%s) && \
+		$(EQUIV) --config $(EQUIV_STAGE).yaml > $(EQUIV_STAGE).out 2>&1; status=$$?; \
+		echo "exit $$status after $$(( $$(date +%s) - start )) s" > $(EQUIV_STAGE).time; \
+		tail -1 $(EQUIV_STAGE).out; cat $(EQUIV_STAGE).time; test $$status -eq 1
+	grep -h 'Verdict: NOT-EQUIVALENT' $(EQUIV_DIR)/$(EQUIV_STAGE).out | sed 's/.*Verdict: //' > $@
+	@test -s $@
