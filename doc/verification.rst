@@ -173,6 +173,19 @@ Own checks
      - The flow's worst setup and hold per mode and corner against a
        sign-off run's, within 10 ps. Fails on the router's own extraction
        (run 014).
+   * - ``make eco-equivalence``, ``make eco-equivalence-fault``
+     - Release 1.1's final netlist proved equal to the patched RTL, and the
+       same proof on a copy of that netlist in which
+       ``flow/scripts/plant_netlist_fault.py`` puts an inverter in place of
+       the output buffer of ``out_valid``: only a found difference passes
+       the second. The proof found it at ``out_valid`` in 37 s (run 017); the
+       difference rule fails on the unchanged netlist, which the proof
+       passes. Three other faults (release 1.0's netlist, two output
+       register bits swapped at their inputs, and the buffers of two output
+       bits swapped) ended undecided, since with free registers and no
+       reset named a swap of two registers looks like another power-up
+       state; the proof is therefore seen to decide only a fault that
+       differs in every state of the registers.
 
 Each was seen to fail on a bad input.
 

@@ -11,7 +11,8 @@ ECO_COPIED := $(shell find rtl model tb tests scripts tools flow constraints -ty
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_START := $(BUILD)/6_final.odb
 
-.PHONY: eco-src eco-synth eco eco-gds eco-reports eco-views eco-views-commit eco-check-views eco-equivalence
+.PHONY: eco-src eco-synth eco eco-gds eco-reports eco-views eco-views-commit eco-check-views eco-equivalence \
+	eco-equivalence-fault
 
 
 # The ECO's rules stay out of the sessions that run release rules on its folder.
@@ -119,6 +120,20 @@ eco-check-views: eco-views
 eco-equivalence: $(ECO_BUILD)/6_final.odb $(ECO_SRC)/.patched
 	$(ECO_MAKE) equivalence EQUIV_STAGE=6_final RTL_FILES="$(ECO_RTL)"
 
+# The proof seen failing on a bad input: the same job on the final netlist with the output buffer of out_valid
+# replaced by an inverter must end with a difference.
+ECO_EQUIV_FAULT := $(ECO_BUILD)/equivalence_fault
+
+eco-equivalence-fault: eco-equivalence flow/scripts/plant_netlist_fault.py
+	rm -rf $(ECO_EQUIV_FAULT)
+	mkdir -p $(ECO_EQUIV_FAULT)/inputs
+	cp $(ECO_BUILD)/equivalence/inputs/ref.v $(ECO_BUILD)/equivalence/inputs/ref.v.boxes $(ECO_EQUIV_FAULT)/inputs/
+	python3 flow/scripts/plant_netlist_fault.py --invert-output out_valid $(ECO_BUILD)/equivalence/inputs/6_final.v \
+		$(ECO_EQUIV_FAULT)/inputs/6_final.v
+	$(ECO_MAKE) -o $(ECO_EQUIV_FAULT)/inputs/ref.v -o $(ECO_EQUIV_FAULT)/inputs/6_final.v \
+		$(ECO_EQUIV_FAULT)/6_final.differs EQUIV_DIR=$(ECO_EQUIV_FAULT) EQUIV_STAGE=6_final RTL_FILES="$(ECO_RTL)"
+	@echo "eco-equivalence-fault: the proof found the planted difference"
+
 # SIGN-OFF OF RELEASE 1.1
 # Release 1.0 and the ECO from their sources, the ECO's views and reports, the sign-off command on the ECO with
 # the release bars, and the project's own checks on it. The layout checks read the ECO's build; the benches that
@@ -130,6 +145,7 @@ signoff: $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds eco-views eco-reports
 	run signoff run signoff/tpd_eco.toml --release -j 2 --out build/signoff/tpd-eco $(SIGNOFF_ARGS); \
 	run $(ECO_MAKE) check-views check-views-fault; \
 	run $(MAKE) --no-print-directory -o $(ECO_BUILD)/6_final.odb eco-equivalence; \
+	run $(MAKE) --no-print-directory -o $(ECO_BUILD)/6_final.odb eco-equivalence-fault; \
 	run bash $(ECO_SRC)/scripts/check_loop.sh; \
 	run bash $(ECO_SRC)/tools/check_xprop.sh; \
 	run bash $(ECO_SRC)/tools/clock_gate_bench.sh; \

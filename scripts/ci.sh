@@ -42,6 +42,7 @@ step flow make gds NUM_THREADS=8
   step eco make eco-gds NUM_THREADS=6 -o build/tpd/6_final.odb
   step eco-function signoff run signoff/tpd_eco.toml --only lock,design,bench -j 4 --out build/ci/signoff-eco-function
   step eco-equivalence make eco-equivalence NUM_THREADS=4 -o build/tpd/6_final.odb
+  step eco-equivalence-fault make eco-equivalence-fault NUM_THREADS=4 -o build/tpd/6_final.odb
 ) > "$logs/eco-branch.txt" 2>&1 &
 eco_branch=$!
 

@@ -92,15 +92,19 @@ Closed in release 1.1:
   removes 21, moves none, keeps ports, pins, outline, placement and clock
   tree but for the listed cells, and meets timing as release 1.0 does
   (run 016). Its final netlist is proved equal to the patched RTL, also as
-  a CI step.
+  a CI step, and the same proof finds an inverter planted in place of the
+  buffer of `out_valid` (`make eco-equivalence-fault`, 37 s in run 017, also in CI).
 
 Open and known limits:
 
 - The ECO's whole sign-off with the release bars has not run, so gate
   simulation, size, rtl, placement, macros, grid, routing, antenna, power,
   IR, DRC, LVS, faults and the record are not judged on release 1.1.
-- The ECO's equivalence proof was not seen to fail on a bad input: both
-  faults tried ended undecided (run 016).
+- The ECO's equivalence proof ended undecided, not failed, on three bad
+  inputs that only swap or drop registers (release 1.0's netlist, two
+  output register bits, two output buffers): with registers free and no
+  reset named it decides only a fault that differs in every register
+  state.
 - The new flops went into the chains of their clock leaves, so chains 10
   to 15 grew by 2 to 20 flops (longest 2,401, 0.8% over the mean), and the
   chip's scan patterns must be generated again.
@@ -131,7 +135,7 @@ installed kits (IHP SG13G2, and sky130 for the reference synthesis).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing test: model self-checks and case files, sign-off of function (lock, design, bench, coverage, mutants), the group loop, the flow at full size to the GDS, the views with their check and sign-off's rebuilt check, the stage check against `signoff/pending`, the floorplan check, early sign-off on the placed design, equivalence of the final netlist with the RTL, and for release 1.1 the ECO's function sign-off, the ECO stage, its equivalence with the patched RTL and its scan shift |
+| `make ci` | the landing test: model self-checks and case files, sign-off of function (lock, design, bench, coverage, mutants), the group loop, the flow at full size to the GDS, the views with their check and sign-off's rebuilt check, the stage check against `signoff/pending`, the floorplan check, early sign-off on the placed design, equivalence of the final netlist with the RTL, and for release 1.1 the ECO's function sign-off, the ECO stage, its equivalence with the patched RTL, the same proof on a planted fault, and its scan shift |
 | `make gds` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, post-route repair, fill and GDS into `build/tpd/` |
 | `make signoff` | release 1.1: release 1.0 and the ECO to their GDS and views, the sign-off command on the ECO with the release bars, and the project's own checks on it (outside CI) |
 | `make signoff-1.0` | release 1.0 to its GDS and views, its sign-off with the release bars, and the project's own checks (outside CI) |
