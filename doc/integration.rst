@@ -41,9 +41,12 @@ is an ECO on release 1.0's routed database, so for the chip:
 - The clock tree keeps its cells and gains 9 leaf buffers beside full
   leaves. Insertion delay (2.709 ns latest) and the SRAM clock lead (0.637
   ns) are as before (flow, run 016).
-- Power has not been measured on release 1.1. The change is 379 cells on
-  235,251, so we expect it within 1% of release 1.0's 376.2 mW; this is an
-  estimate, not a result.
+- Power on the testbench workload at the typical corner is 376.7 mW, 0.5
+  mW (0.14%) over release 1.0's 376.2 mW, and static drop stays 0.125%
+  (VDD) and 0.134% (VSS) (sign-off, runs 015 and 017).
+- Release 1.1 is signed off with the release bars (run 017): DRC, LVS,
+  antennas, timing at three corners, gate simulation and the frozen check
+  of the ECO against release 1.0's layout all passed.
 
 The rest of these notes describe release 1.0 and hold for release 1.1 but
 where this section says otherwise.
@@ -511,6 +514,12 @@ checks, and the scan chain trace with a shift simulation of the final
 netlist. It ended with ``SIGNOFF PASS``, and every own check passed. Its
 figures equal those that run 013 recorded on the same layout, which the
 tables here cite.
+
+Run 017 is release 1.1's: ``make signoff`` from a clean checkout, which
+builds release 1.0 and the ECO, then the ECO's whole sign-off with the
+release bars and the same own checks on the ECO's layout, scan shift
+through every chain at its new length among them. It ended with
+``SIGNOFF PASS``, and every own check passed.
 
 Not run:
 

@@ -114,8 +114,8 @@ counting rules, and each changed at least one status word of the runs. The
 bench's own count and the model come from one reading of the
 specification, so they catch coding faults and not a misreading. On release
 1.1 sign-off's coverage passed and its mutants caught 30 of 30 and 16 of 20
-control mutants, with release 1.0's four survivors (run 016); its gate
-simulation has not run.
+control mutants, with release 1.0's four survivors (runs 016 and 017), and
+its gate simulation of the routed netlist passed all 24 items (run 017).
 
 Own checks
 ----------

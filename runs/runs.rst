@@ -161,3 +161,12 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - n/a (incremental)
      - 0 (router)
      - 235,609
+   * - 017
+     - 1608a7d, 6637e36
+     - release 1.1's whole sign-off with the release bars, from a clean clone
+     - +0.053 (sign-off)
+     - 0
+     - +0.079 (fast, sign-off)
+     - n/a (incremental)
+     - 0 (router and sign-off)
+     - 235,609

@@ -31,43 +31,40 @@ stream pins in red at the middle of the south edge.
 
 ## Targets and results
 
-Release 1.1 is commit 7b5010a, and its figures come from run 016: the ECO
-stage on release 1.0's build and the sign-off command on the ECO by groups,
-without the release bars, where it gives one, else the flow's own reports
-of the same layout on OpenROAD's extraction, marked (flow). Release 1.0's
-figures (commit 778eb9a, run 015) are in run 015's record. Later commits
-change the CI script and documents only.
+Release 1.1 is commit 6637e36 (its ECO patches as of 7b5010a), and its
+figures come from run 017, the ECO's whole sign-off with the release bars,
+where it gives one; the ECO's own figures come from its frozen check, and
+figures marked (flow) from the flow's own reports of the same layout on
+OpenROAD's extraction. Release 1.0's figures (commit 778eb9a, run 015) are
+in run 015's record. Later commits change documents only.
 
 | Target (slow corner, 1.08 V, 125 C; hold also at fast) | Limit | Result |
 |---|---|---|
-| Core clock, setup with 5% OCV and 0.2 ns uncertainty | 6.51 ns, WNS >= 0 | +0.053 ns (run 016) |
-| Hold with 50 ps uncertainty, slow / fast | >= 0 | +0.262 / +0.079 ns (flow, run 016); +0.079 ns worst (run 016) |
-| Input / output delay, port register skew | 2.6 / 3.3 ns from the mean clock arrival | met (sdc, clocks and slack checks, run 016) |
-| Insertion delay | 3.0 ns or less | 2.709 ns latest (flow, clock check of run 016) |
-| SRAM clock lead over the flops | 0.5 ns or more (design review R5) | 0.637 ns (flow, clock check of run 016) |
-| Die area (frozen outline) | 8,506,742 um2 or less | unchanged from release 1.0, 8,506,741.8 um2 (frozen check, run 016) |
-| ECO: cells added, removed, resized, moved | 400, 30, 0, 0 or less (plan) | 379, 21, 0, 0 (frozen check, run 016) |
-| ECO: nets rerouted | 1,000 or less (plan) | 934 (frozen check, run 016) |
-| ECO: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | passed (frozen check, run 016) |
-| Equivalence with the patched RTL | proved | sign-off's equiv passed, and the own proof in 55 s (run 016) |
-| Power, testbench workload, typical corner | none | not run on release 1.1 (release 1.0: 376.2 mW, run 015) |
-| Static IR drop per rail | 3% or less | not run on release 1.1 (release 1.0: 0.125% / 0.134%, run 015) |
-| Group loop, first read to last extrinsic write | 40 cycles or less | unchanged RTL of the engines' datapath; check of the patched copy in run 016 |
-| Frame interval, four iterations, early stop off | 675 cycles or less | 563 cycles (bench, run 016) |
-| Synthesized cells | 230,000 (locked ceiling) | 174,951, of which 38,172 flops and 14 SRAMs (synthesis of the patched sources, run 016; release 1.0's: 175,030, run 012) |
-| Router violations, antennas, DRC, LVS | 0 | 0, 0, 0 unrouted (flow, run 016); DRC, LVS and antenna of sign-off not run on release 1.1 |
-| Mutants caught, all / control | 85% / 70% | 100% / 80% (run 016) |
-| Line and branch coverage | 90% | passed (run 016) |
+| Core clock, setup with 5% OCV and 0.2 ns uncertainty | 6.51 ns, WNS >= 0 | +0.053 ns (run 017) |
+| Hold with 50 ps uncertainty, slow / fast | >= 0 | +0.262 / +0.079 ns (run 017) |
+| Input / output delay, port register skew | 2.6 / 3.3 ns from the mean clock arrival | met; port register skew 0.109 ns at slow (sdc, clocks and slack checks, run 017) |
+| Insertion delay | 3.0 ns or less | 2.709 ns latest (flow, clock check of run 017) |
+| SRAM clock lead over the flops | 0.5 ns or more (design review R5) | 0.637 ns (flow, clock check of run 017) |
+| Die area (frozen outline) | 8,506,742 um2 or less | unchanged from release 1.0, 8,506,741.8 um2 (frozen check and placement, run 017) |
+| ECO: cells added, removed, resized, moved | 400, 30, 0, 0 or less (plan) | 379, 21, 0, 0 (frozen check, run 017) |
+| ECO: nets rerouted | 1,000 or less (plan) | 934 (frozen check, run 017) |
+| ECO: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | passed (frozen check, run 017) |
+| Equivalence with the patched RTL | proved | sign-off's equiv and rtl passed, the own proof in under a minute, and it finds a planted fault (run 017) |
+| Power, testbench workload, typical corner | none | 376.7 mW (run 017; release 1.0: 376.2 mW, run 015) |
+| Static IR drop per rail | 3% or less | 0.125% / 0.134% (run 017) |
+| Group loop, first read to last extrinsic write | 40 cycles or less | unchanged RTL of the engines' datapath; check of the patched copy in run 017 (26 and 40) |
+| Frame interval, four iterations, early stop off | 675 cycles or less | 563 cycles (bench, run 017) |
+| Synthesized cells | 230,000 (locked ceiling) | 174,937, of which 38,172 registers and 14 SRAMs (size check of the patched synthesis, run 017; release 1.0's: 175,016, run 015) |
+| Router violations, antennas, DRC, LVS | 0 | 0, 0, 0, 0 (routing, antenna, drc, lvs, run 017) |
+| Mutants caught, all / control | 85% / 70% | 100% / 80% (run 017) |
+| Line and branch coverage | 90% | passed (run 017) |
 
 ## Status
 
-Release 1.1 (commit 7b5010a) is **not signed off**. The ECO's whole
-sign-off with the release bars (`make signoff`, about 3 hours from a clean
-checkout) has not run. The groups that ran on the ECO passed: lock,
-rebuilt, design, bench, coverage, mutants, structure, crossings, frozen,
-equiv, electrical, parasitics, corners, slack, exceptions, clocks,
-constrained and sdc (run 016), and the five ECO goals were met. `signoff/pending` lists what stays
-open.
+Release 1.1 (commit 6637e36) is **signed off**: `SIGNOFF PASS tpd-eco:
+33 passed; not applicable: levels` with the release bars, its frozen check and its goals, and every
+own check on the ECO layout passed (run 017). `signoff/pending` lists what
+stays open.
 
 Release 1.0 (commit 778eb9a) stays **signed off** (`SIGNOFF PASS tpd: 32
 passed`, run 015), and `make signoff-1.0` still rebuilds and signs it off:
@@ -91,15 +88,13 @@ Closed in release 1.1:
 - The ECO stage (`make eco`) on release 1.0's `6_final.odb` adds 379 cells,
   removes 21, moves none, keeps ports, pins, outline, placement and clock
   tree but for the listed cells, and meets timing as release 1.0 does
-  (run 016). Its final netlist is proved equal to the patched RTL, also as
+  (runs 016 and 017). Its whole sign-off with the release bars passed
+  (run 017). Its final netlist is proved equal to the patched RTL, also as
   a CI step, and the same proof finds an inverter planted in place of the
   buffer of `out_valid` (`make eco-equivalence-fault`, 37 s in run 017, also in CI).
 
 Open and known limits:
 
-- The ECO's whole sign-off with the release bars has not run, so gate
-  simulation, size, rtl, placement, macros, grid, routing, antenna, power,
-  IR, DRC, LVS, faults and the record are not judged on release 1.1.
 - The ECO's equivalence proof ended undecided, not failed, on three bad
   inputs that only swap or drop registers (release 1.0's netlist, two
   output register bits, two output buffers): with registers free and no
