@@ -61,10 +61,11 @@ in run 015's record. Later commits change documents only.
 
 ## Status
 
-Release 1.1 (commit 6637e36) is **signed off**: `SIGNOFF PASS tpd-eco:
-33 passed; not applicable: levels` with the release bars, its frozen check and its goals, and every
-own check on the ECO layout passed (run 017). `signoff/pending` lists what
-stays open.
+Release 1.1 (commit 6637e36) is **signed off**: the ECO's whole sign-off
+with the release bars gave `SIGNOFF PASS tpd-eco: 33 passed; not
+applicable: levels`, its frozen check and all seven goals among them, and
+every own check on the ECO layout passed (`make signoff`, run 017).
+`signoff/pending` lists what stays open.
 
 Release 1.0 (commit 778eb9a) stays **signed off** (`SIGNOFF PASS tpd: 32
 passed`, run 015), and `make signoff-1.0` still rebuilds and signs it off:
@@ -91,7 +92,8 @@ Closed in release 1.1:
   (runs 016 and 017). Its whole sign-off with the release bars passed
   (run 017). Its final netlist is proved equal to the patched RTL, also as
   a CI step, and the same proof finds an inverter planted in place of the
-  buffer of `out_valid` (`make eco-equivalence-fault`, 37 s in run 017, also in CI).
+  buffer of `out_valid` (`make eco-equivalence-fault`, 37 s in run 017,
+  also in CI).
 
 Open and known limits:
 
