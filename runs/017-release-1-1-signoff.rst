@@ -192,3 +192,10 @@ requires a difference failed, as it must, on the unchanged netlist, which
 the proof passed in 57 s. A swap of the buffers of ``out_data[25]`` and
 ``out_data[26]`` ended undecided after 660 s, like the two faults of run
 016.
+
+Layout
+------
+
+``runs/layout-1.1.png`` (committed with run 016) is the ECO's routed
+layout; this run's final DEF is the one it was drawn from (MD5
+``6a22e7c3``).

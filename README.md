@@ -101,7 +101,11 @@ Open and known limits:
   inputs that only swap or drop registers (release 1.0's netlist, two
   output register bits, two output buffers): with registers free and no
   reset named it decides only a fault that differs in every register
-  state.
+  state (runs 016 and 017).
+- The kit's extra DRC rules and the density rules were not run on release
+  1.1's layout (sign-off leaves them out of a release of over 10,000
+  cells); on release 1.0's they ran after its release run with no marker
+  (run 015).
 - The new flops went into the chains of their clock leaves, so chains 10
   to 15 grew by 2 to 20 flops (longest 2,401, 0.8% over the mean), and the
   chip's scan patterns must be generated again.
