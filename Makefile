@@ -239,7 +239,6 @@ signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/tpd.toml --early $(BUILD)/3_place.def --out $(SIGNOFF_EARLY_DIR)
 
 include flow/views.mk
-include flow/eco.mk
 
 # EQUIVALENCE
 # The netlist of the last stage database that exists is compared with the RTL in functional mode, with the scan
@@ -257,6 +256,22 @@ $(EQUIV_DIR)/inputs/$(EQUIV_STAGE).v: $(BUILD)/$(EQUIV_STAGE).odb flow/tpd/netli
 include tools/equivalence.mk
 
 equivalence: $(EQUIV_DIR)/$(EQUIV_STAGE).pass
+
+# The proof seen failing on a bad input: the same job on the final netlist with the output buffer of out_valid
+# replaced by an inverter must end with a difference.
+EQUIV_FAULT_DIR := $(BUILD)/equivalence_fault
+.PHONY: equivalence-fault
+
+equivalence-fault: flow/scripts/plant_netlist_fault.py
+	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=6_final
+	rm -rf $(EQUIV_FAULT_DIR)
+	mkdir -p $(EQUIV_FAULT_DIR)/inputs
+	cp $(EQUIV_DIR)/inputs/ref.v $(EQUIV_DIR)/inputs/ref.v.boxes $(EQUIV_FAULT_DIR)/inputs/
+	python3 flow/scripts/plant_netlist_fault.py --invert-output out_valid $(EQUIV_DIR)/inputs/6_final.v \
+		$(EQUIV_FAULT_DIR)/inputs/6_final.v
+	$(MAKE) --no-print-directory -o $(EQUIV_FAULT_DIR)/inputs/ref.v -o $(EQUIV_FAULT_DIR)/inputs/6_final.v \
+		$(EQUIV_FAULT_DIR)/6_final.differs EQUIV_DIR=$(EQUIV_FAULT_DIR) EQUIV_STAGE=6_final
+	@echo "equivalence-fault: the proof found the planted difference"
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -296,17 +311,18 @@ layout-picture: $(BUILD)/6_final.odb flow/tpd/image.tcl
 		openroad -exit -no_splash flow/tpd/image.tcl > $(BUILD)/logs/layout_picture.log 2>&1
 
 # SIGN-OFF
-# Release 1.0's sign-off: the whole block from its sources to the GDS and its views, the sign-off command with the
-# release bars, and the project's own checks. Release 1.1's is make signoff, in flow/eco.mk. Both run outside CI;
-# signoff/pending lists what they still find open. Every step runs even when an earlier one fails, and the target
+# The whole block from its sources to the GDS and its views, the sign-off command with the release bars, and the
+# project's own checks. It runs outside CI; signoff/pending lists what it still finds open. Every step runs even when an earlier one fails, and the target
 # fails if any did. SIGNOFF_ARGS passes further options to the sign-off command (--record renews runs/signoff.csv).
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-1.0
-signoff-1.0: $(BUILD)/6_final.gds views timing-report reset-report
+.PHONY: signoff
+signoff: $(BUILD)/6_final.gds views timing-report reset-report
 	@failed=""; \
 	run() { echo "== $$*"; "$$@" || failed="$$failed; $$*"; }; \
 	run signoff run signoff/tpd.toml --release -j 2 --out build/signoff/tpd $(SIGNOFF_ARGS); \
 	run $(VIEWS_CHECK); \
+	run $(MAKE) --no-print-directory check-views-fault; \
+	run $(MAKE) --no-print-directory -o $(BUILD)/6_final.odb equivalence-fault; \
 	run bash scripts/check_loop.sh; \
 	run bash tools/check_xprop.sh; \
 	run bash tools/clock_gate_bench.sh; \

@@ -19,6 +19,7 @@ COMMAND_IDLE = 0x1
 COMMAND_RESET = 0x2
 COMMAND_RESET_HELD = 0x3
 COMMAND_DRAIN = 0x4
+COMMAND_HOLD_OUTPUT = 0x5
 COMMAND_END = 0xF
 
 # OUTPUT COMMANDS
@@ -110,6 +111,7 @@ class Case:
     def __init__(self, name, seed):
         self.name = name
         self.rng = random.Random(seed)
+        self.drop_rng = random.Random(seed + 1000)     # dropped packets leave the frames as they were
         self.model = model.TpdStream()
         self.in_words = []
         self.sent = []          # SentFrame of every whole frame, in order
@@ -155,6 +157,27 @@ class Case:
     def drain(self):
         self.in_words.append(COMMAND_DRAIN << 28)
 
+    # out_ready stays low for the given cycles while the next commands go on.
+    def hold_output(self, cycles):
+        self.in_words.append(COMMAND_HOLD_OUTPUT << 28 | cycles)
+
+    # Dropped packets
+    def one_beat(self, cfg=False):
+        self.beat(self.drop_rng.getrandbits(24), sop=True, eop=True, cfg=cfg)
+
+    def one_beats(self, count):
+        for _ in range(count):
+            self.one_beat(cfg=self.drop_rng.random() < 0.5)
+
+    def open_frame(self, beats):
+        """Starts a frame of the given beats and leaves it open."""
+        for b in range(beats):
+            self.beat(self.drop_rng.getrandbits(24), sop=b == 0)
+
+    def open_config(self, cfg=None):
+        word0, _ = (cfg or FrameConfig()).beats(self.drop_rng.getrandbits(24))
+        self.beat(word0, sop=True, cfg=True)
+
     # The testbench lowers test_mode at the first reset command of a test-mode run.
     def reset(self, wait):
         self.in_words.append(COMMAND_RESET << 28 | wait)
@@ -197,15 +220,15 @@ class Case:
         lines = []
         for sent, record in zip(self.sent, self.model.frames):
             if record.result is None:
-                lines.append(f"  seq {record.seq:2d} engine {record.engine} {record.config.describe()} "
-                             f"{sent.noise}: decoded in test mode")
+                lines.append(f"  seq {record.seq:2d} engine {record.engine} dropped {record.dropped:3d} "
+                             f"{record.config.describe()} {sent.noise}: decoded in test mode")
                 continue
             channel_errors = sum(int(value < 0) != bit
                                  for channel_row, row in zip(sent.channel, sent.encoded)
                                  for value, bit in zip(channel_row, row))
             decoded_errors = sum(a != b for a, b in zip(record.result.bits, sent.bits))
-            lines.append(f"  seq {record.seq:2d} engine {record.engine} {record.config.describe()} "
-                         f"{sent.noise}: channel errors {channel_errors:4d}, "
+            lines.append(f"  seq {record.seq:2d} engine {record.engine} dropped {record.dropped:3d} "
+                         f"{record.config.describe()} {sent.noise}: channel errors {channel_errors:4d}, "
                          f"decoded errors {decoded_errors:3d}, iterations {record.result.iterations}"
                          f"{' (early stop)' if record.result.early_stopped else ''}, "
                          f"disagreements {record.result.disagreements}")
@@ -224,9 +247,15 @@ def strong_scales(rng):
 # CASES
 
 def case_workload(case):
+    # Only configuration packets are dropped here, because the bench times the frames from their
+    # in_sop beats. Up to three beats between frames leave the frame interval as it was.
     cfg = FrameConfig(CODE_RM32, CODE_H8, iterations=4, early_stop=False, beta=5, scales=(2, 2, 3, 3, 3, 3, 4, 4))
+    case.one_beat(cfg=True)
+    case.open_config()
     case.config(cfg)
-    for _ in range(13):
+    for index in range(13):
+        for _ in range(index % 4):
+            case.one_beat(cfg=True)
         case.frame()
 
 
@@ -241,6 +270,13 @@ def case_codes(case):
         for row_code, col_code in pairs:
             cfg = FrameConfig(row_code, col_code, iterations=n % 4 + 1, early_stop=False, beta=n % 8,
                               scales=strong_scales(rng))
+            # code 3 in the row field, in the column field, and in both
+            if n % 3 == 1:
+                drops = case.drop_rng
+                bad = FrameConfig(3 if n % 9 != 4 else row_code, 3 if n % 9 != 1 else col_code,
+                                  iterations=drops.randint(1, 4), early_stop=drops.random() < 0.5,
+                                  beta=drops.randint(0, 7), scales=random_scales(drops))
+                case.config(bad, reserved=drops.getrandbits(24))
             case.config(cfg, reserved=rng.getrandbits(24))
             case.frame(sigma=threshold_noise(row_code, col_code, factor))
             n += 1
@@ -280,6 +316,7 @@ def early_stop_frame(case, cfg, iterations, early_stopped, sigmas, most=None):
 
 def case_early_stop(case):
     cfg = FrameConfig(CODE_H8, CODE_H8, iterations=4, early_stop=True, beta=3, scales=(2, 3, 3, 4, 4, 4, 4, 4))
+    case.open_config(FrameConfig(CODE_RM64, CODE_RM64, iterations=1))
     case.config(cfg)
     case.send_frame(early_stop_frame(case, cfg, 3, True, [1.8, 2.0], most=6))
     case.frame(sigma=0.0)
@@ -288,6 +325,7 @@ def case_early_stop(case):
     case.frame(sigma=0.0)
 
     cfg = FrameConfig(CODE_RM64, CODE_RM32, iterations=3, early_stop=True, beta=4, scales=(2,) * 8)
+    case.open_config(FrameConfig(CODE_H8, CODE_H8, iterations=1))
     case.config(cfg)
     case.send_frame(early_stop_frame(case, cfg, 2, True, [0.75, 0.8], most=4))
     case.send_frame(early_stop_frame(case, cfg, 3, False, [1.6], most=3))
@@ -312,23 +350,57 @@ def case_config_queue(case):
     # F2 waits in engine 0's second frame buffer while B arrives
     config_a = FrameConfig(CODE_RM32, CODE_H8, iterations=2, early_stop=False, beta=3, scales=(2, 3, 3, 3, 3, 3, 3, 3))
     config_b = FrameConfig(CODE_H8, CODE_RM64, iterations=3, early_stop=True, beta=6, scales=(1, 2, 2, 3, 3, 4, 4, 5))
+    # Each frame waits with a count of its own.
     case.config(config_a)
-    for _ in range(3):
-        case.frame()
+    case.one_beat()
+    case.frame()
+    case.frame()
+    case.open_frame(300)
+    case.one_beat()
+    case.config(FrameConfig(3, CODE_RM32, iterations=1))
+    case.frame()
+    case.open_config(config_a)
+    case.one_beat(cfg=True)
     case.config(config_b)
-    for _ in range(2):
-        case.frame()
+    word0, word1 = config_a.beats()
+    case.beat(word0, sop=True, cfg=True)
+    case.beat(word1)
+    for b in range(10):
+        case.beat(case.drop_rng.getrandbits(24), sop=b == 0, eop=b == 9)
+    for _ in range(4):
+        case.beat(case.drop_rng.getrandbits(24), eop=True, cfg=True)
+    case.open_frame(511)
+    case.one_beat()
+    case.frame()
+    case.frame()
 
 
 def case_backpressure(case):
+    # The output is held from the second frame's last beat for longer than four frames take to
+    # arrive, so that packets are dropped while every frame buffer fills, and the beats of the
+    # seventh frame and of its drops wait for in_ready.
     case.config(FrameConfig(CODE_H8, CODE_H8, iterations=4, early_stop=False, beta=4, scales=(2,) * 8))
+    case.one_beat()
     case.frame()
     case.frame(sigma=threshold_noise(CODE_H8, CODE_H8))
+    case.hold_output(5000)
+    case.open_frame(100)
     case.config(FrameConfig(CODE_RM64, CODE_RM64, iterations=1, early_stop=False, beta=2, scales=(3,) * 8))
+    case.one_beats(3)
     case.frame()
+    case.one_beats(150)
     case.frame(sigma=threshold_noise(CODE_RM64, CODE_RM64, 1.2))
+    case.open_config()
     case.config(FrameConfig(CODE_RM32, CODE_RM32, iterations=4, early_stop=True, beta=7, scales=(4,) * 8))
     case.frame(sigma=1.2)
+    case.frame(sigma=threshold_noise(CODE_RM32, CODE_RM32, 1.1))
+    case.one_beat(cfg=True)
+    case.open_frame(400)
+    case.one_beat()
+    case.frame(sigma=1.2)
+
+    case.hold_output(2500)
+    case.one_beats(2)
     case.frame(sigma=threshold_noise(CODE_RM32, CODE_RM32, 1.1))
 
 
@@ -366,12 +438,15 @@ def case_malformed(case):
     case.frame_beats(cut.beats, 0, 199, eop_at=-1)
     case.frame()
 
-    # configurations with code 3, of one beat, of three beats
+    # configurations with code 3, of one beat, of three beats, each counted by the next frame
     case.config(FrameConfig(3, CODE_RM32, iterations=1))
+    case.frame()
     case.config(FrameConfig(CODE_H8, 3, iterations=1))
+    case.frame()
     word0, word1 = other.beats()
     case.beat(word0, sop=True, eop=True, cfg=True)
     case.beat(word1, eop=True)
+    case.frame()
     case.beat(word0, sop=True, cfg=True)
     case.beat(word1)
     case.beat(word1, eop=True)
@@ -385,10 +460,46 @@ def case_malformed(case):
     case.beat(word1, eop=True, cfg=False)
     case.frame()
 
+    # one-beat packets inside an open frame and an open configuration, 2 each
+    case.open_frame(511)
+    case.one_beat()
+    case.frame()
+    case.open_config(other)
+    case.one_beat(cfg=True)
+    case.frame()
+
+    # code 3 in a malformed configuration counts once
+    bad0, bad1 = FrameConfig(3, 3, iterations=1).beats()
+    case.beat(bad0, sop=True, eop=True, cfg=True)
+    case.beat(bad0, sop=True, cfg=True)
+    case.beat(bad1)
+    case.beat(bad0, sop=True, cfg=True)
+    case.frame()
+
+    # saturation: 130, 126 and an add of 2, 300, then a fresh count
+    case.one_beats(130)
+    case.frame()
+    case.one_beats(126)
+    case.open_frame(3)
+    case.one_beat()
+    case.frame()
+    for _ in range(100):
+        case.open_frame(1)
+        case.one_beat(cfg=True)
+    case.one_beats(100)
+    case.frame()
+    case.one_beats(127)
+    case.frame()
+    case.one_beat()
+    case.frame()
+    case.frame()
+
 
 def case_reset_input(case):
     case.config(FrameConfig(CODE_RM64, CODE_RM32, iterations=3, early_stop=False, beta=4, scales=(3,) * 8))
+    case.one_beat(cfg=True)
     case.frame()
+    case.one_beats(2)
     interrupted = case.make_frame()
     case.frame_beats(interrupted.beats, 0, 199)
     case.reset(0)
@@ -396,6 +507,7 @@ def case_reset_input(case):
     # the demodulator carries on with the frame it was sending
     case.frame_beats(interrupted.beats, 200, 511)
     case.frame()
+    case.one_beat()
     case.frame()
 
 
@@ -403,13 +515,18 @@ def case_reset_decode(case):
     cfg = FrameConfig(CODE_H8, CODE_RM32, iterations=4, early_stop=False, beta=2, scales=(2, 2, 3, 3, 3, 3, 3, 3))
     case.config(cfg)
     case.frame()
+    case.one_beat()
     case.frame()
+    case.one_beats(3)
+    case.open_frame(50)
     case.reset(200)
 
-    # reset configuration from here
+    # reset configuration from here, and a drop on the first beat
+    case.one_beat()
     case.frame()
     case.frame()
     case.config(FrameConfig(CODE_RM32, CODE_RM32, iterations=2, early_stop=False, beta=5, scales=(4,) * 8))
+    case.config(FrameConfig(CODE_RM32, 3, iterations=1))
     case.frame()
 
 
@@ -417,21 +534,30 @@ def case_reset_output(case):
     # The fourth frame cannot have left 400 cycles after its last beat, so
     # out_valid always rises while out_ready is held.
     case.config(FrameConfig(CODE_H8, CODE_H8, iterations=4, early_stop=False, beta=4, scales=(2, 2, 3, 3, 3, 3, 3, 3)))
-    for _ in range(4):
-        case.frame()
+    case.frame()
+    case.one_beat(cfg=True)
+    case.frame()
+    case.frame()
+    case.open_config()
+    case.frame()
+    case.one_beats(4)
     case.idle(400)
     case.reset_held(20)
 
+    case.one_beat(cfg=True)
     case.frame()
     case.frame()
 
 
 def case_idle(case):
     case.reset(0)
+    case.one_beat()
     case.frame()
     case.idle(3000)
     case.frame()
+    case.one_beat(cfg=True)
     case.idle(3000)
+    case.open_config()
     case.config(FrameConfig(CODE_RM32, CODE_H8, iterations=3, early_stop=True, beta=4, scales=(3,) * 8))
     case.frame()
 
@@ -445,11 +571,15 @@ def case_test_mode(case):
     # test_mode and only then asserts rst_n, so this reset goes through the
     # synchronizer. The frame after it decodes under the reset configuration.
     case.model.test_mode = True
+    case.one_beat(cfg=True)
     case.config(FrameConfig(CODE_H8, CODE_RM32, iterations=2, early_stop=False, beta=7, scales=(7,) * 8))
     case.frame()
+    case.config(FrameConfig(3, CODE_RM64, iterations=1))
     case.frame()
     case.drain()
     case.reset(4)
+    case.open_frame(20)
+    case.one_beat()
     case.frame()
 
 
@@ -466,11 +596,40 @@ def random_disturbance(case):
         stray_beats(case, rng.randint(1, 6))
 
 
+def random_drops(case):
+    rng = case.drop_rng
+    for _ in range(rng.randint(1, 4)):
+        kind = rng.choice(["one_beat", "open_frame", "open_config", "short_frame", "long_config", "bad_config",
+                           "stray"])
+        if kind == "one_beat":
+            case.beat(rng.getrandbits(24), sop=True, eop=True, cfg=rng.random() < 0.5)
+        elif kind == "open_frame":
+            for b in range(rng.randint(1, 511)):
+                case.beat(rng.getrandbits(24), sop=b == 0)
+        elif kind == "open_config":
+            case.beat(rng.getrandbits(24), sop=True, cfg=True)
+        elif kind == "short_frame":
+            length = rng.randint(2, 511)
+            for b in range(length):
+                case.beat(rng.getrandbits(24), sop=b == 0, eop=b == length - 1)
+        elif kind == "long_config":
+            case.beat(rng.getrandbits(24), sop=True, cfg=True)
+            case.beat(rng.getrandbits(24))
+        elif kind == "bad_config":
+            row_code, col_code = rng.choice([(3, rng.randint(0, 2)), (rng.randint(0, 2), 3), (3, 3)])
+            case.config(FrameConfig(row_code, col_code, iterations=rng.randint(1, 4)), reserved=rng.getrandbits(24))
+        else:
+            for _ in range(rng.randint(1, 6)):
+                case.beat(rng.getrandbits(24), eop=rng.random() < 0.3, cfg=rng.random() < 0.3)
+
+
 def case_random(case):
     rng = case.rng
     for index in range(12):
         if index == 6:
             case.reset(rng.randint(0, 1500))
+        if case.drop_rng.random() < 0.6:
+            random_drops(case)
         if index == 0 or rng.random() < 0.5:
             cfg = FrameConfig(rng.randint(0, 2), rng.randint(0, 2), iterations=rng.randint(1, 4),
                               early_stop=rng.random() < 0.5, beta=rng.randint(0, 7),

@@ -40,7 +40,7 @@ def status_fields(word):
         "iterations": (word >> 20) & 7,
         "early_stop": (word >> 23) & 1,
         "engine": (word >> 24) & 1,
-        "zero": word >> 25,
+        "dropped": word >> 25,
     }
 
 
@@ -202,6 +202,221 @@ class StreamTest(unittest.TestCase):
         after = [status_fields(word.data) for word in stream.output[boundary + 1:] if word.status]
         self.assertEqual([(s["seq"], s["row_code"], s["iterations"]) for s in before], [(0, 1, 2)])
         self.assertEqual([(s["seq"], s["engine"], s["row_code"], s["iterations"]) for s in after], [(0, 0, 0, 4)])
+
+
+FAST = FrameConfig(CODE_H8, CODE_H8, iterations=1)
+ZERO_BEATS = [0] * model.FRAME_BEATS
+
+
+class DroppedCountTest(unittest.TestCase):
+    def setUp(self):
+        self.stream = model.TpdStream()
+        send_config(self.stream, FAST)
+
+    def frame(self):
+        send_frame(self.stream, ZERO_BEATS)
+
+    def one_beat(self, cfg=False):
+        self.stream.beat(0, sop=True, eop=True, cfg=cfg)
+
+    def open_frame(self, count=100):
+        send_frame(self.stream, ZERO_BEATS, count=count, eop_at=-1)
+
+    def open_config(self):
+        self.stream.beat(FAST.beats()[0], sop=True, cfg=True)
+
+    def counts(self):
+        return [status_fields(word.data)["dropped"] for word in self.stream.output
+                if word is not model.RESET_BOUNDARY and word.status]
+
+    def assert_counts(self, expected):
+        self.assertEqual(self.counts(), expected)
+
+    def test_clean_stream(self):
+        self.frame()
+        self.frame()
+        self.assert_counts([0, 0])
+
+    def test_sop_inside_frame(self):
+        self.open_frame()
+        self.frame()
+        self.open_frame(count=511)
+        self.frame()
+        self.assert_counts([1, 1])
+
+    def test_sop_inside_config(self):
+        self.open_config()
+        self.frame()
+        self.open_config()
+        send_config(self.stream, FrameConfig(CODE_RM32, CODE_H8, iterations=1))
+        self.frame()
+        self.assert_counts([1, 1])
+        self.assertEqual(self.stream.frames[-1].config.row_code, CODE_RM32)
+
+    def test_early_eop(self):
+        send_frame(self.stream, ZERO_BEATS, count=300, eop_at=299)
+        self.frame()
+        send_frame(self.stream, ZERO_BEATS, count=511, eop_at=510)
+        self.frame()
+        self.one_beat(cfg=True)
+        self.frame()
+        self.assert_counts([1, 1, 1])
+
+    def test_missing_eop(self):
+        send_frame(self.stream, ZERO_BEATS, eop_at=-1)
+        self.frame()
+        word0, word1 = FAST.beats()
+        self.stream.beat(word0, sop=True, cfg=True)
+        self.stream.beat(word1)
+        self.frame()
+        self.assert_counts([1, 1])
+
+    def test_beats_after_missing_eop(self):
+        send_frame(self.stream, ZERO_BEATS, eop_at=-1)
+        for b in range(20):
+            self.stream.beat(b, eop=b % 3 == 0, cfg=b % 2 == 0)
+        self.frame()
+        self.assert_counts([1])
+
+    def test_code_3(self):
+        send_config(self.stream, FrameConfig(3, CODE_H8, iterations=1))
+        self.frame()
+        send_config(self.stream, FrameConfig(CODE_H8, 3, iterations=1))
+        self.frame()
+        send_config(self.stream, FrameConfig(3, 3, iterations=1))
+        self.frame()
+        self.assert_counts([1, 1, 1])
+        self.assertEqual({record.config for record in self.stream.frames}, {FAST})
+
+    def test_malformed_code_3_counts_once(self):
+        word0, word1 = FrameConfig(3, CODE_RM32, iterations=1).beats()
+        self.stream.beat(word0, sop=True, eop=True, cfg=True)
+        self.frame()
+        self.stream.beat(word0, sop=True, cfg=True)
+        self.stream.beat(word1)
+        self.frame()
+        self.stream.beat(word0, sop=True, cfg=True)
+        self.frame()
+        self.assert_counts([1, 1, 1])
+
+    def test_one_beat_inside_packet(self):
+        self.open_frame()
+        self.one_beat()
+        self.frame()
+        self.open_config()
+        self.one_beat(cfg=True)
+        self.frame()
+        self.one_beat()
+        self.frame()
+        self.assert_counts([2, 2, 1])
+
+    def test_sop_starts_counted_packet(self):
+        # the packet that cuts the open one is dropped or discarded on its own
+        self.open_frame()
+        send_config(self.stream, FrameConfig(3, CODE_H8, iterations=1))
+        self.frame()
+        self.open_config()
+        send_frame(self.stream, ZERO_BEATS, count=50, eop_at=49)
+        self.frame()
+        self.assert_counts([2, 2])
+
+    def test_outside_beats(self):
+        for b in range(10):
+            self.stream.beat(b, eop=b % 2 == 0, cfg=b % 3 == 0)
+        self.frame()
+        send_frame(self.stream, ZERO_BEATS, count=200, eop_at=199)
+        for b in range(200, model.FRAME_BEATS):
+            self.stream.beat(0, eop=b == model.FRAME_BEATS - 1)
+        self.frame()
+        self.assert_counts([0, 1])
+
+    def test_valid_config_keeps_count(self):
+        self.one_beat()
+        send_config(self.stream, FAST)
+        self.one_beat(cfg=True)
+        self.frame()
+        self.assert_counts([2])
+
+    def test_saturation(self):
+        for _ in range(128):
+            self.one_beat()
+        self.frame()
+        for _ in range(130):
+            self.one_beat(cfg=True)
+        self.frame()
+        for _ in range(126):
+            self.one_beat()
+        self.open_frame()
+        self.one_beat()
+        self.frame()
+        for _ in range(300):
+            self.one_beat()
+        self.frame()
+        self.one_beat()
+        self.frame()
+        self.assert_counts([127, 127, 127, 127, 1])
+
+    def test_below_saturation(self):
+        for _ in range(125):
+            self.one_beat()
+        self.open_frame()
+        self.one_beat()
+        self.frame()
+        self.assert_counts([127])
+        self.stream.output.clear()
+        for _ in range(126):
+            self.one_beat()
+        self.frame()
+        self.assert_counts([126])
+
+    def test_restart_after_frame(self):
+        self.one_beat()
+        self.one_beat()
+        self.frame()
+        self.frame()
+        self.one_beat()
+        self.frame()
+        self.assert_counts([2, 0, 1])
+        self.assertEqual([record.dropped for record in self.stream.frames], [2, 0, 1])
+
+    def test_waiting_frames_keep_counts(self):
+        for count in (3, 0, 5, 1):
+            for _ in range(count):
+                self.one_beat()
+            self.frame()
+        statuses = [status_fields(word.data) for word in self.stream.output if word.status]
+        self.assertEqual([(s["engine"], s["dropped"]) for s in statuses], [(0, 3), (1, 0), (0, 5), (1, 1)])
+
+    def test_reset_clears(self):
+        self.one_beat()
+        self.one_beat()
+        self.open_frame(count=300)
+        self.stream.reset()
+        for b in range(300, model.FRAME_BEATS):
+            self.stream.beat(0, eop=b == model.FRAME_BEATS - 1)
+        send_config(self.stream, FAST)
+        self.frame()
+        self.assert_counts([0])
+
+    def test_first_beat_after_reset(self):
+        self.frame()
+        self.stream.reset()
+        self.one_beat()
+        send_config(self.stream, FAST)
+        self.frame()
+        self.assert_counts([0, 1])
+
+    def test_status_field(self):
+        cfg = FrameConfig(CODE_RM32, CODE_H8, iterations=3)
+        word = model.status_word(0x1234, cfg, 3, True, 1, dropped=127)
+        self.assertEqual(word, 0xFE000000 | 1 << 24 | 1 << 23 | 3 << 20 | CODE_H8 << 18 | CODE_RM32 << 16 | 0x1234)
+        self.assertEqual(model.status_word(0, cfg, 3, False, 0, dropped=0) >> 25, 0)
+
+    def test_test_mode_status(self):
+        self.stream.test_mode = True
+        self.one_beat(cfg=True)
+        self.frame()
+        self.assert_counts([1])
 
 
 if __name__ == "__main__":

@@ -277,11 +277,15 @@ def packet_words(row_code, col_code):
     return (info_bit_count(row_code) * info_bit_count(col_code) + 31) // 32
 
 
-def status_word(seq, cfg, iterations, early_stopped, engine):
+DROPPED_MAX = 127
+
+
+def status_word(seq, cfg, iterations, early_stopped, engine, dropped=0):
     word = seq & 0xFFFF
     word |= (cfg.row_code << 16) | (cfg.col_code << 18)
     word |= (iterations << 20) | (int(early_stopped) << 23)
     word |= engine << 24
+    word |= (dropped & DROPPED_MAX) << 25
     return word
 
 
@@ -314,6 +318,7 @@ class FrameRecord:
     engine: int
     config: FrameConfig
     result: DecodeResult    # None for a frame decoded in test mode
+    dropped: int = 0        # dropped-packet count taken at the last beat
 
 
 class TpdStream:
@@ -330,13 +335,19 @@ class TpdStream:
         self.config = FrameConfig()
         self.packet = None
         self.frame_count = 0
+        self.dropped = 0
 
     def reset(self):
         self.clear()
         self.output.append(RESET_BOUNDARY)
 
+    def drop(self):
+        self.dropped = min(DROPPED_MAX, self.dropped + 1)
+
     def beat(self, data, sop=False, eop=False, cfg=False):
         if sop:
+            if self.packet is not None:
+                self.drop()
             self.packet = Packet(is_config=cfg, config=self.config)
         if self.packet is None:
             return
@@ -348,16 +359,21 @@ class TpdStream:
         if index < last:
             if eop:
                 self.packet = None
+                self.drop()
             return
 
         self.packet = None
         if eop:
             self.complete(packet)
+        else:
+            self.drop()
 
     def complete(self, packet):
         if packet.is_config:
             config = FrameConfig.from_beats(*packet.beats)
-            if config is not None:
+            if config is None:
+                self.drop()
+            else:
                 self.config = config
             return
 
@@ -365,18 +381,20 @@ class TpdStream:
         seq = self.frame_count % 65536
         engine = self.frame_count % self.num_engines
         self.frame_count += 1
+        dropped = self.dropped
+        self.dropped = 0
 
         # With test_mode high the SRAM enables are held low, so the decoded bits are open, and
         # so is the iteration count where early stop could end the decoding.
         if self.test_mode:
-            self.frames.append(FrameRecord(seq, engine, cfg, None))
+            self.frames.append(FrameRecord(seq, engine, cfg, None, dropped))
             words = [None] * packet_words(cfg.row_code, cfg.col_code)
-            status = None if cfg.early_stop else status_word(seq, cfg, cfg.iterations, False, engine)
+            status = None if cfg.early_stop else status_word(seq, cfg, cfg.iterations, False, engine, dropped)
         else:
             result = decode_frame(cfg, channel_from_beats(packet.beats))
-            self.frames.append(FrameRecord(seq, engine, cfg, result))
+            self.frames.append(FrameRecord(seq, engine, cfg, result, dropped))
             words = bit_words(result.bits)
-            status = status_word(seq, cfg, result.iterations, result.early_stopped, engine)
+            status = status_word(seq, cfg, result.iterations, result.early_stopped, engine, dropped)
 
         for n, data in enumerate(words):
             self.output.append(OutputWord(data, sop=n == 0, eop=n == len(words) - 1, status=False))

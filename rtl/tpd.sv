@@ -46,6 +46,7 @@ module tpd
   logic [NUM_ENGINES-1:0]            frame_load;
   logic                              frame_load_index;
   frame_cfg_t                        frame_load_cfg;
+  logic [6:0]                        frame_load_drops;
 
   logic [NUM_ENGINES-1:0]            res_valid;
   result_info_t [NUM_ENGINES-1:0]    res_info;
@@ -117,7 +118,8 @@ module tpd
     .ch_wr_values(ch_wr_values),
     .frame_load(frame_load),
     .frame_load_index(frame_load_index),
-    .frame_load_cfg(frame_load_cfg)
+    .frame_load_cfg(frame_load_cfg),
+    .frame_load_drops(frame_load_drops)
   );
 
   // ENGINES
@@ -138,6 +140,7 @@ module tpd
       .frame_load(frame_load[e]),
       .frame_load_index(frame_load_index),
       .frame_load_cfg(frame_load_cfg),
+      .frame_load_drops(frame_load_drops),
       .res_valid(res_valid[e]),
       .res_info(res_info[e]),
       .res_rd_addr(res_rd_addr),

@@ -24,7 +24,8 @@ module tpd_dispatch
   output logic [23:0]            ch_wr_values,
   output logic [NUM_ENGINES-1:0] frame_load,
   output logic                   frame_load_index,
-  output frame_cfg_t             frame_load_cfg
+  output frame_cfg_t             frame_load_cfg,
+  output logic [6:0]             frame_load_drops
 );
 
   logic                   in_ready_q;
@@ -41,6 +42,7 @@ module tpd_dispatch
   logic                   open_next;
   logic                   frame_last_next;
   frame_cfg_t             cfg_current;
+  logic [6:0]             drop_count;
 
   logic [NUM_ENGINES-1:0] buf_free_q;
   logic [NUM_ENGINES-1:0] buf_index_q;
@@ -73,6 +75,7 @@ module tpd_dispatch
   logic [NUM_ENGINES-1:0] frame_load_q;
   logic                   frame_load_index_q;
   frame_cfg_t             frame_load_cfg_q;
+  logic [6:0]             frame_load_drops_q;
 
   // PORT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -108,7 +111,8 @@ module tpd_dispatch
     .frame_done(frame_done),
     .open_next(open_next),
     .frame_last_next(frame_last_next),
-    .cfg_current(cfg_current)
+    .cfg_current(cfg_current),
+    .drop_count(drop_count)
   );
 
   // ENGINE BUFFER STATE
@@ -230,6 +234,7 @@ module tpd_dispatch
       frame_load_q <= '0;
       frame_load_index_q <= 1'b0;
       frame_load_cfg_q <= CFG_RESET;
+      frame_load_drops_q <= 7'd0;
     end else begin
       done_q <= frame_done;
       for (int e = 0; e < NUM_ENGINES; e++) begin
@@ -240,6 +245,7 @@ module tpd_dispatch
         load_engine_q <= next_engine_q;
         frame_load_index_q <= claimed_q;
         frame_load_cfg_q <= frame_cfg_q;
+        frame_load_drops_q <= drop_count;
       end
     end
   end
@@ -247,5 +253,6 @@ module tpd_dispatch
   assign frame_load = frame_load_q;
   assign frame_load_index = frame_load_index_q;
   assign frame_load_cfg = frame_load_cfg_q;
+  assign frame_load_drops = frame_load_drops_q;
 
 endmodule

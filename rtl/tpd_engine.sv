@@ -21,6 +21,7 @@ module tpd_engine
   input  logic frame_load,
   input  logic frame_load_index,
   input  frame_cfg_t frame_load_cfg,
+  input  logic [6:0] frame_load_drops,
 
   // RESULT
   output logic res_valid,
@@ -76,6 +77,7 @@ module tpd_engine
     .frame_load(frame_load),
     .frame_load_index(frame_load_index),
     .frame_load_cfg(frame_load_cfg),
+    .frame_load_drops(frame_load_drops),
     .clock_enable(clock_enable),
     .res_valid(res_valid),
     .res_info(res_info),

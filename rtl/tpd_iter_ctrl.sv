@@ -12,6 +12,7 @@ module tpd_iter_ctrl
   input  logic frame_load,
   input  logic frame_load_index,
   input  frame_cfg_t frame_load_cfg,
+  input  logic [6:0] frame_load_drops,
   output logic clock_enable,           // the engine clock runs in the next cycle
 
   // RESULT
@@ -46,6 +47,7 @@ module tpd_iter_ctrl
   // the cycle of frame_load and its gate can be enabled from a register.
   logic busy;
   frame_cfg_t buffer_cfg [2];
+  logic [6:0] buffer_drops [2];
   logic [1:0] waiting;
   logic head;                          // older waiting buffer when both wait
   logic active_buffer;
@@ -68,8 +70,11 @@ module tpd_iter_ctrl
     if (!rst_n) begin
       buffer_cfg[0] <= CFG_RESET;
       buffer_cfg[1] <= CFG_RESET;
+      buffer_drops[0] <= 7'd0;
+      buffer_drops[1] <= 7'd0;
     end else if (frame_load) begin
       buffer_cfg[frame_load_index] <= frame_load_cfg;
+      buffer_drops[frame_load_index] <= frame_load_drops;
     end
   end
 
@@ -225,6 +230,7 @@ module tpd_iter_ctrl
       res_info <= '0;
     end else if (finish) begin
       res_valid <= 1'b1;
+      res_info.drops <= buffer_drops[active_buffer];
       res_info.seq <= cfg.seq;
       res_info.iterations <= {1'b0, iteration} + 3'd1;
       res_info.early_stopped <= stop_early;

@@ -278,7 +278,7 @@ module tpd_packer
     end
   end
 
-  assign status_word = {7'd0, engine_q, info_q.early_stopped, info_q.iterations, info_q.col_code, info_q.row_code, info_q.seq};
+  assign status_word = {info_q.drops, engine_q, info_q.early_stopped, info_q.iterations, info_q.col_code, info_q.row_code, info_q.seq};
 
   always_ff @(posedge data_clk) begin
     if (c_valid_q) begin

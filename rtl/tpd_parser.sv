@@ -15,7 +15,8 @@ module tpd_parser
   output logic        frame_done,       // the beat completes a frame packet
   output logic        open_next,        // a packet is open after this beat
   output logic        frame_last_next,  // an open frame packet expects its last beat next
-  output frame_cfg_t  cfg_current       // configuration in effect, sequence number zero
+  output frame_cfg_t  cfg_current,      // configuration in effect, sequence number zero
+  output logic [6:0]  drop_count        // packets dropped since the last frame's last beat
 );
 
   localparam logic [8:0] FRAME_LAST = 9'd511;
@@ -46,6 +47,12 @@ module tpd_parser
   logic        early_stop_q;
   logic [2:0]  beta_q;
   logic [23:0] scales_q;
+
+  logic [6:0]  drops_q;
+  logic [6:0]  drops_n;
+  logic        drop_open;
+  logic        drop_closing;
+  logic        drop_codes;
 
   // BEAT DECODE
   assign in_packet = beat_sop | open_q;
@@ -93,6 +100,29 @@ module tpd_parser
       last_q <= last_n;
     end
   end
+
+  // DROPPED PACKETS
+  // An in_sop beat can drop the open packet and, with in_eop, its own one-beat packet, so a beat adds up to 2.
+  assign drop_open = beat_valid & beat_sop & open_q;
+  assign drop_closing = beat_valid & in_packet & closing & ~complete;
+  assign drop_codes = cfg_done & ~cfg_codes_ok;
+
+  always_comb begin
+    drops_n = drops_q;
+    if (drop_open && drops_n != 7'd127) drops_n = drops_n + 7'd1;
+    if ((drop_closing || drop_codes) && drops_n != 7'd127) drops_n = drops_n + 7'd1;
+    if (frame_done) drops_n = 7'd0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drops_q <= 7'd0;
+    end else begin
+      drops_q <= drops_n;
+    end
+  end
+
+  assign drop_count = drops_q;
 
   // CONFIGURATION
   assign cfg_codes_ok = (cfg_word_q[1:0] != 2'd3) & (cfg_word_q[3:2] != 2'd3);

@@ -26,6 +26,7 @@ package tpd_pkg;
 
   // RESULT OF ONE FRAME
   typedef struct packed {
+    logic [6:0] drops;       // packets dropped since the previous frame
     logic [15:0] seq;
     logic [2:0] iterations;  // 1 to 4
     logic early_stopped;

@@ -35,17 +35,6 @@ step access-bench make access-bench-fault
 # LAYOUT
 step flow make gds NUM_THREADS=8
 
-# RELEASE 1.1 ECO
-# The ECO branch runs beside the views on release 1.0's finished database, which it takes as made, and prints
-# its steps when the views are done.
-(
-  step eco make eco-gds NUM_THREADS=6 -o build/tpd/6_final.odb
-  step eco-function signoff run signoff/tpd_eco.toml --only lock,design,bench -j 4 --out build/ci/signoff-eco-function
-  step eco-equivalence make eco-equivalence NUM_THREADS=4 -o build/tpd/6_final.odb
-  step eco-equivalence-fault make eco-equivalence-fault NUM_THREADS=4 -o build/tpd/6_final.odb
-) > "$logs/eco-branch.txt" 2>&1 &
-eco_branch=$!
-
 step views make views NUM_THREADS=4
 step views-check make check-views
 step views-check-fault make check-views-fault
@@ -55,12 +44,8 @@ step clock-check make check-clock
 step floorplan-check make check-floorplan
 step signoff-early make signoff-early
 step equivalence make equivalence
+step equivalence-fault make equivalence-fault
 step scan-shift make scan-shift
-
-wait $eco_branch
-cat "$logs/eco-branch.txt"
-# The scan testbench's folder is shared, so the ECO's chains are shifted after release 1.0's.
-step eco-scan-shift bash tools/scan_shift.sh build/tpd_eco/6_final.v
 
 passed=$(grep -c ' pass$' "$results" || true)
 failed=$(grep -c ' FAIL$' "$results" || true)

@@ -11,16 +11,27 @@ Hadamard transform with seven two-port 256 x 32 SRAMs, take alternate
 frames. The design was first built on sky130, which is kept as a synthesized
 reference.
 
-This is release 1.1 of the block. It is release 1.0 (commit 778eb9a) with
-the number of packets that the parser dropped in bits 31:25 of each status
-word, made as a functional ECO on release 1.0's routed database: the RTL,
-model and testbench changes are the patch set under [eco/](eco/), and no
-release 1.0 cell moved. The chip is handed GDS, a LEF abstract, Liberty
-timing models at the slow and fast corners, netlists, SPEF and SDC, all
-written by `make eco-views` (release 1.0: `make views`) from the routed
-database; the abstracts and timing models of both releases are committed
-under [views/](views/README.rst), and
-[doc/integration.rst](doc/integration.rst) gives what the chip needs to know.
+The sources carry release 1.1's function: release 1.0 (commit 778eb9a)
+with the number of packets that the parser dropped in bits 31:25 of each
+status word. Release 1.1 (commit 6637e36) was made as a functional ECO on
+release 1.0's routed database from a patch set; that patch set is now
+folded into `rtl/`, `model/`, `tb/` and `tests/cases/`, and the ECO's
+configuration and make targets are gone from the head (the ECO stage's
+scripts stay under `flow/eco/` for the next ECO). The testbench and its case
+files are those of release 1.1 exactly. Work on release 1.2, a new layout
+of the same function with less power, is under way on this head.
+
+Releases 1.0 and 1.1 stay buildable from their commits: `make signoff` at
+778eb9a rebuilds release 1.0, and at 6637e36 release 1.1, whose final DEFs
+have the checksums of their release runs (run 015: `cb0f6e0c`, run 017:
+`6a22e7c3`). Their sign-off stands on runs 015 and 017. Beside the head's
+lock, their sign-off's lock check fails, since their root testbench is
+release 1.0's and the locked one is release 1.1's. The chip is handed GDS, a
+LEF abstract, Liberty timing models at the slow and fast corners, netlists,
+SPEF and SDC, all written by `make views` from the routed database; the
+abstracts and timing models of each release are committed under
+[views/](views/README.rst), and [doc/integration.rst](doc/integration.rst)
+gives what the chip needs to know.
 
 ![placed block](runs/placed.png)
 
@@ -36,7 +47,8 @@ figures come from run 017, the ECO's whole sign-off with the release bars,
 where it gives one; the ECO's own figures come from its frozen check, and
 figures marked (flow) from the flow's own reports of the same layout on
 OpenROAD's extraction. Release 1.0's figures (commit 778eb9a, run 015) are
-in run 015's record. Later commits change documents only.
+in run 015's record. The head has since folded the patches into the sources;
+its own layout is not yet signed off.
 
 | Target (slow corner, 1.08 V, 125 C; hold also at fast) | Limit | Result |
 |---|---|---|
@@ -64,17 +76,16 @@ in run 015's record. Later commits change documents only.
 Release 1.1 (commit 6637e36) is **signed off**: the ECO's whole sign-off
 with the release bars gave `SIGNOFF PASS tpd-eco: 33 passed; not
 applicable: levels`, its frozen check and all seven goals among them, and
-every own check on the ECO layout passed (`make signoff`, run 017).
+every own check on the ECO layout passed (`make signoff` at 6637e36, run 017).
 `signoff/pending` lists what stays open.
 
 Release 1.0 (commit 778eb9a) stays **signed off** (`SIGNOFF PASS tpd: 32
-passed`, run 015), and `make signoff-1.0` still rebuilds and signs it off:
-its RTL, testbench, model and layout scripts are unchanged.
+passed`, run 015); `make signoff` at 778eb9a rebuilds it.
 
 RTL freeze: commit cdce043, and the outline with it: die 3572.16 x 2381.40
 um, core 3511.68 x 2336.04 um, stream pins on the south edge in the order
-of `flow/tpd/pins_south.txt`. Release 1.1 changes the RTL only through the
-patch set under `eco/`, for the reason given in the interface
+of `flow/tpd/pins_south.txt`. Release 1.1 changed the RTL only through a
+patch set, now folded into the sources, for the reason given in the interface
 specification's Dropped-packet count.
 
 Closed in release 1.1:
@@ -86,13 +97,13 @@ Closed in release 1.1:
   (`doc/verification.rst`).
 - The plan's ECO method and estimate were reviewed before the RTL was
   patched (`doc/design_review.rst`, Release 1.1 review).
-- The ECO stage (`make eco`) on release 1.0's `6_final.odb` adds 379 cells,
+- The ECO stage (`make eco` at 6637e36) on release 1.0's `6_final.odb` adds 379 cells,
   removes 21, moves none, keeps ports, pins, outline, placement and clock
   tree but for the listed cells, and meets timing as release 1.0 does
   (runs 016 and 017). Its whole sign-off with the release bars passed
   (run 017). Its final netlist is proved equal to the patched RTL, also as
   a CI step, and the same proof finds an inverter planted in place of the
-  buffer of `out_valid` (`make eco-equivalence-fault`, 37 s in run 017,
+  buffer of `out_valid` (`make eco-equivalence-fault` at d472520, now `make equivalence-fault`, 37 s in run 017,
   also in CI).
 
 Open and known limits:
@@ -136,12 +147,10 @@ installed kits (IHP SG13G2, and sky130 for the reference synthesis).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing test: model self-checks and case files, sign-off of function (lock, design, bench, coverage, mutants), the group loop, the flow at full size to the GDS, the views with their check and sign-off's rebuilt check, the stage check against `signoff/pending`, the floorplan check, early sign-off on the placed design, equivalence of the final netlist with the RTL, and for release 1.1 the ECO's function sign-off, the ECO stage, its equivalence with the patched RTL, the same proof on a planted fault, and its scan shift |
+| `make ci` | the landing test: model self-checks and case files, sign-off of function (lock, design, bench, coverage, mutants), the group loop, the flow at full size to the GDS, the views with their check and sign-off's rebuilt check, the stage check against `signoff/pending`, the floorplan check, early sign-off on the placed design, equivalence of the final netlist with the RTL, the same proof on a planted fault, and scan shift through every chain |
 | `make gds` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, post-route repair, fill and GDS into `build/tpd/` |
-| `make signoff` | release 1.1: release 1.0 and the ECO to their GDS and views, the sign-off command on the ECO with the release bars, and the project's own checks on it (outside CI) |
-| `make signoff-1.0` | release 1.0 to its GDS and views, its sign-off with the release bars, and the project's own checks (outside CI) |
-| `make eco`, `make eco-gds` | the patched sources, their synthesis, the patch and the ECO stage on release 1.0's routed database, into `build/tpd_eco/` |
-| `make eco-views`, `make eco-equivalence`, `make eco-reports` | release 1.1's views, its proof against the patched RTL, and its timing and reset reports |
+| `make signoff` | the block to its GDS and views, the sign-off command with the release bars, and the project's own checks (outside CI) |
+| `make equivalence-fault` | the proof of the final netlist seen failing on a planted inverter |
 | `make views` | the hand-off views into `build/tpd/views/`; `make views-commit` copies the abstract and the timing models into `views/` |
 | `make check-views` | the views against each other and the DEF (`check-views-fault` shows it failing on a moved and a removed pin) |
 | `make timing-report`, `make reset-report` | the final block in each mode at each corner, timed as sign-off does, and its reset trees |
