@@ -170,3 +170,12 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - n/a (incremental)
      - 0 (router and sign-off)
      - 235,609
+   * - 018
+     - 6637e36
+     - release 1.1 rebuilt (final DEFs equal runs 015's and 017's); its power by unit, kind and bank (376.7 mW)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 235,609
