@@ -569,3 +569,129 @@ again.
 The ports, the pins and their order, the outline and every release 1.0
 cell's place stay as they are. The clock tree keeps its cells, and gains the
 new flops and the new leaf buffers as sinks.
+
+Release 1.2 power
+-----------------
+
+Release 1.2 is a new layout of release 1.1's function, ports, outline and
+pin order with at least 10% less power on the testbench workload at the
+typical corner: 339 mW or less against release 1.1's 376.7 mW (run 017).
+Run 018 breaks release 1.1's power down by unit, by kind and by register
+bank from the activity of sign-off's power run. Its main lines are these:
+
+- Flops take 160.2 mW, of which 49.0 mW at their clock pins. The rest is
+  internal power at their data pins and outputs.
+- Net switching takes 92.7 mW, the clock tree 45.5 mW, the SRAMs 54.0 mW
+  and the logic itself 24.5 mW.
+- The transform's output register, both search stages and the soft output
+  stage (4,640 flops an engine) load on every edge of the engine clock,
+  which runs in 93% (engine 0) and 80% (engine 1) of the cycles. Their
+  data is valid only in 39% and 33% of the cycles, on the B half of each
+  vector. Together they draw 42.8 and 38.7 mW in their flops (16.4 and
+  14.7 mW at the clock pins) and drive the search and soft output logic,
+  whose gates and nets draw another 23.8 and 21.9 mW, with new values in
+  every cycle.
+- The transform's first stage and the corner turn's SRAM captures load in
+  78% and 67% of the cycles, about as often as their data is valid.
+- The gated banks (transform A store, corner-turn banks, store, result
+  words) open in 4 to 5% of the cycles. Most of their 60.6 mW is data-pin
+  power from inputs that change while they are closed.
+- The extrinsic SRAMs draw 36.0 mW, writes about 60% of it. The
+  frame's last pass writes extrinsic values that no pass reads: the next
+  frame's first pass overwrites them before it reads any.
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Measure
+     - Breakdown line
+     - Estimated saving
+   * - Gate the transform's output register (``tpd_fht``, 1,352 flops an
+       engine) by its next valid, the B half of a vector
+     - transform output register: clock pins 5.0 mW an engine at every
+       edge, valid in 39% and 33% of the cycles
+     - 6.4 mW at the clock pins; its 16.2 mW of data and output power
+       and the search logic's inputs fall with it
+   * - Gate both search stages (2,068 flops an engine) and the soft output
+       stage (1,220 flops) by their valid
+     - search stages 18.9 and 17.1 mW, soft output stage 19.2 mW, clock
+       pins 21.0 mW
+     - 12.2 mW at the clock pins
+   * - Held operands: the gated stages keep their last vector, so the
+       logic between them switches only with a new vector
+     - search and soft output logic and nets 45.7 mW, new values in
+       every cycle
+     - about 15 mW, if half of their switching comes from idle cycles
+   * - Leaf clock nets behind the new gates
+     - clock tree 45.5 mW, of which about 10 mW drives the 9,280 flops
+       above
+     - about 6 mW
+   * - No extrinsic write in the frame's last pass
+     - extrinsic SRAMs 36.0 mW, writes about 22 mW
+     - about 3 mW
+   * - A placement region for each engine
+     - net switching 92.7 mW; engine 1's logic spreads west of its SRAM
+       column (run 012)
+     - 1 to 3 mW, by shorter nets
+
+The estimates add up to about 45 mW, 12% of release 1.1's power. The
+transform's first stage and the corner turn's captures get no gate, since
+they load in about as many cycles as their data is valid, and the gated
+banks' data-pin power would need a hold register ahead of each bank, which
+costs more flops than it saves.
+
+Clock gates
+~~~~~~~~~~~
+
+Each new gate is a ``tpd_clock_gate`` on the free-running clock, like the
+corner-turn gates, so no clock path has more than one level of gating: the
+search and soft output stages leave the engine clock and keep only their
+valid registers on it. A gate's enable is the same signal as its stage's
+next valid (``out_load`` in the transform, ``in_valid`` and ``valid_q`` in
+the search, ``in_valid`` in the soft output stage), and a gated bank has no
+hold multiplexer. A fault on an enable therefore also changes the valid that
+goes with the data, or the data itself, which the testbench checks. The
+gates' test enable is ``scan_en``, so in shift every gated flop takes the
+scan clock, and in capture each gate follows its enable.
+
+An enable is a register output and at most one AND gate. At the slow
+corner the gate's clock arrives before its leaf flops by the delay of the
+gated subtree, 0.6 ns or less, so the enable has 6.51 - 0.2 - 0.6 - 0.5
+(clock to output) - 0.2 (gate) - 0.15 (latch setup) = 4.9 ns for its wire.
+At the fast corner the enable changes after its register's clock, which
+comes after the gate's clock, so hold is met by the order of the tree.
+
+The stages hold their last values while closed. A stage read in the cycle
+after its gate closes sees the last valid vector, where release 1.1 saw the
+next cycle's unused values; nothing downstream reads a stage without its
+valid, so the function is unchanged. After reset the stages hold unknown
+values until the first vector loads them, as release 1.1's stages did before
+their first load; every reader waits for a valid.
+
+Extrinsic writes
+~~~~~~~~~~~~~~~~
+
+Pass control sets ``pass_last`` with the other pass parameters when the
+frame's last scheduled pass (the column pass of the last iteration) starts,
+and the corner turn then issues no extrinsic write. The next frame's first
+pass reads no extrinsic SRAM and rewrites every word before the second pass
+reads it. A frame that stops early has written its last pass, since the
+stop is known only at the end of that pass. Channel SRAM writes are the
+input frames and every channel read feeds the sum, so both stay as they
+are; the dispatcher writes an idle engine's channel SRAMs through the
+ungated macro clock.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+Each engine's cells are held to a region: the engine's half of the core,
+west for engine 0 and east for engine 1, with the band south of its SRAM
+column and without the south band. A strip beside the column alone would
+be about 1.74 mm2 against about 2.1 mm2 of placed cells an engine. Clock
+and repair buffers join no region, so the regions meet at the middle of
+the core without a channel. The region's utilization and the wire length
+before and after are given with the layout run.
