@@ -391,3 +391,157 @@ Checked and found sound
   counts.
 - The 63 flops of the plan's table, once the count stays out of the claim
   register (E3).
+
+Release 1.2 power review
+------------------------
+
+One reviewer with no part in the change read the requirements, the plan's Release 1.2 power section
+and the sections it relies on, and run 018's power breakdown, before any RTL change. Nothing was run,
+so every figure is the plan's or run 018's, or derived from them by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 52 8
+
+   * - id
+     - case
+     - severity
+     - finding and fix
+     - covered by
+   * - Q1
+     - Enable setup at slow, with one gate a bank (1,352 flops behind the transform's ``out_load``)
+       and the search ``valid_q`` launched behind the engine gate.
+     - low
+     - Clock tree synthesis does not clone gates placed in the RTL, so one gate a bank needs four
+       levels of fanout 8 below it, about 1.2 ns at the 0.3 ns a level that the 2.9 ns insertion
+       estimate implies, not 0.6 ns. OCV on the branches below the trunk and the enable's own
+       buffering are left out too. About 4 ns remain, so setup holds. The plan must fix the gates per
+       bank and derive the budget, the gates' power and the 6 mW leaf-net saving from that choice.
+     - Sign-off setup at slow on the layout (run 019)
+   * - Q2
+     - Enable hold at fast, gate one buffer above its flops, launching valid behind the engine gate.
+     - low
+     - Launch and capture share only the root and trunk. 5% OCV on about 1.5 ns of separate branches
+       and 50 ps of uncertainty can outweigh the subtree's 0.1 ns plus clock-to-output, so hold is not
+       met by construction. Leave it to hold repair on the enable nets and to sign-off at fast.
+     - Hold repair on the enable nets, sign-off hold at fast (run 019)
+   * - Q3
+     - An unreset B-half flag feeds ``out_load``, or the engine clock stops with a valid still high.
+     - low
+     - The first gives an unknown enable in the four-state simulation. In the second, the stage (now
+       on the free-running clock) keeps loading while idle and the frozen valid returns as a phantom
+       vector at restart. The plan rules out neither. State both rules (enables from reset registers,
+       the engine clock on whenever a valid is high) and check them with assertions.
+     - Four-state reset check; clock gate bench (each gate passes exactly the edges where its valid loads)
+   * - Q4
+     - Mutant ties a new gate's enable pin, or its test enable, to 1.
+     - medium
+     - The stage loads at every edge as in release 1.1, and since nothing reads it without its valid,
+       no output changes and the mutant survives. The plan's argument covers only faults on the net
+       shared with the valid. Write the held-value rule (a gated stage keeps its value in every cycle
+       its valid did not load it) into the specification and check it with a bound assertion.
+     - Clock gate bench (each bank unchanged at every stopped edge) and fault ``search_gate_enable``
+   * - Q5
+     - Last pass at 1 iteration (h = 1), and 4 iterations with early stop after iteration 0.
+     - medium
+     - A pass ends with its last write. If ``pass_last`` stops the write sequence and not only the
+       macro enables, ``group_last_write`` never rises and the engine hangs, or the frame length
+       leaves 1 + 298 N. Mask only the per-SRAM write-enable registers and keep the sequence, store
+       and result words running. Also say whether the first pass reads the extrinsic SRAMs (Memories
+       says it ignores the data, the new section that it reads none), worth about 1.8 mW.
+     - Access bench (every other pass writes each word once, the last pass none) and fault ``last_pass_write``; testbench frame interval
+   * - Q6
+     - Non-members in engine 0's half: the clock root and 1.6 mm trunk, the reset synchronizer and
+       scan cells at the west pins, the top's 400 shared gates, repeaters to the channel SRAMs.
+     - medium
+     - The plan does not name the region kind. An exclusive region pushes all of these into the
+       south band. Use one that keeps members inside and lets others in, confirm on a trial that
+       global placement honours it, and have the floorplan check report members outside.
+     - Placed picture and region report (run 019)
+   * - Q7
+     - Region area against the SRAM column, its channels and the south band.
+     - low
+     - The half core is 4.10 mm2, the seven macros 0.67 mm2, and the channels are soft-blocked but
+       for two strips. The south band's size is not given, and a region drawn over the macros can
+       make the placer count them as space. Draw regions without the macros and halos, give the
+       band's rectangle, and derive each region's utilization now, buffers included.
+     - Region utilization (plan and run 019)
+   * - Q8
+     - Power margin. 37.7 mW must go, the estimates give 45, and 15 mW of that assumes half the
+       search switching comes from idle cycles.
+     - medium
+     - Not counted: the gates' own power, enable nets, and the clock above the new gates now at 100%.
+       The output register's inputs still change in A-half cycles, so its data-pin power stays (as
+       for run 018's gated banks). The first stage gets an edge in every cycle, valid in 78% and 67%,
+       so a gate would save about 1.4 mW. At 8 mW from held operands the total is about 38 mW. Run
+       the power check on a placed database of the new RTL first, and hold Q5's reads in reserve.
+     - Sign-off power check on the routed layout (run 019)
+   * - Q9
+     - First write's live nibbles, soft output stage to macro write pins, 0.17 ns slack with macro
+       clocks 0.5 ns early, and the search stages on separate gates.
+     - medium
+     - A later launch from the new subtree comes straight off that slack, and the schedule note's
+       fallback (``L_col`` = 41) breaks the 40-cycle limit. Search paths now cross two gates, adding
+       skew and OCV. Keep the soft output flops' clock arrival no later than in release 1.1 and
+       report both slacks after the clock tree.
+     - Sign-off setup at slow (run 019)
+   * - Q10
+     - ``make signoff`` after the RTL changes rebuilds release 1.0 and applies the 1.1 patch.
+     - medium
+     - Release 1.0's database would differ from the released one, so release 1.1's frozen check
+       fails or its patch no longer applies. Say where 1.2's sources live, how 1.0 and 1.1 stay
+       buildable (for example from their pinned commit), and which configuration holds 339 mW.
+     - Fold commit; run 018 (release 1.1 rebuilt to its checksums); power goal in ``signoff/tpd.toml``
+
+Checked and found sound:
+
+- Scan shift: ``scan_en`` opens every new gate. In capture each gate follows an enable made from scan
+  flops, which ATPG controls, and the SRAM enables stay low.
+- First load after reset or idle: the latch passes the edge at which the valid loads, and a reset
+  clear of an enable cannot glitch the gated clock.
+- Closing cycle: the soft output stage takes row 3 at edge 17 and the store and first write take it at
+  edge 18 while it is held (column 1 at edges 23 and 24). The search output loaded at edge 16 is read
+  at edge 17. Values match release 1.1's.
+- The output register loads on B halves only (edges 11 to 14 of a row group), so the A store is not
+  fed from it.
+- ``pass_last`` masks none of the previous pass's writes, whose enables load a cycle before it ends.
+  A row pass rewrites all 128 addresses of the four extrinsic SRAMs before the column pass reads them.
+- The dispatcher writes an idle engine's channel SRAMs through the ungated macro clock.
+- The gates add no latency (a frame stays 1 + 298 N cycles) and sit at the counted gating level.
+- The region covers the band south of each column. Run 018's figures (4,640 flops an engine, 81.5 mW,
+  31.1 mW at the clock pins) and the savings of 6.4 and 12.2 mW carry over correctly.
+
+The work order's own review before it was issued found five faults, whose
+fixes are part of the work order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - id
+     - case and fix
+     - covered by
+   * - P1
+     - Releases 1.0 and 1.1 signed off from their commits beside the new
+       lock. They stay buildable from their commits, matched by their final
+       DEF checksums, and their sign-off stands on runs 015 and 017.
+     - README; run 018 (6637e36 rebuilt to ``cb0f6e0c`` and ``6a22e7c3``)
+   * - P2
+     - Density cannot pass without metal fill. Extra rules only; density
+       stays with the chip's fill.
+     - Extra-rules DRC run on release 1.2's layout
+   * - P3
+     - Gate enables whose fault changes power only. A gated bank keeps no
+       hold multiplexer and its enable is its stage's next valid; mutants
+       run on the RTL before layout.
+     - Sign-off mutants on the new RTL; clock gate bench and its fault
+   * - P4
+     - A region beside the SRAM column alone is 122% full. Each region is
+       the engine's half of the core with the band south of its column.
+     - Plan's power section; region utilization and placed picture
+       (run 019)
+   * - P5
+     - Folding the patches while the ECO targets stay. The fold commit
+       removes the patch set, the ECO's configuration, targets and CI
+       steps, and ``signoff-1.0``.
+     - CI on the head
