@@ -43,12 +43,14 @@ mkdir -p "$build"
 } > "$build/files.f"
 
 # RUNS
+# The simulator takes at most four threads, fewer where NUM_THREADS says so.
+threads=$(( ${NUM_THREADS:-4} < 4 ? ${NUM_THREADS:-4} : 4 ))
 failed=0
 for case_name in "${cases[@]}"; do
   log=$build/$case_name.log
   status=0
   start=$SECONDS
-  timeout 600 poppy sim -f "$build/files.f" --top tpd_access_tb --seed 1 --threads 4 --build-threads 4 \
+  timeout 600 poppy sim -f "$build/files.f" --top tpd_access_tb --seed 1 --threads "$threads" --build-threads "$threads" \
     +case="$case_name" > "$log" 2>&1 || status=$?
   grep -E '^engine|ACCESS BENCH|%Error|[Ee]rror' "$log" | head -20 || true
   echo "case $case_name: exit $status, $((SECONDS - start)) s"

@@ -4,7 +4,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=${ACCESS_BUILD:-build/access}
-faults=(first_pass_read store_load_enable)
+faults=(first_pass_read store_load_enable last_pass_write)
 
 command -v patch > /dev/null || { echo "access fault run: patch not found"; exit 1; }
 for name in "${faults[@]}"; do

@@ -24,13 +24,16 @@ mkdir -p "$build"
   echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 } > "$build/files.f"
 
+# The simulator takes at most four threads, fewer where NUM_THREADS says so.
+threads=$(( ${NUM_THREADS:-4} < 4 ? ${NUM_THREADS:-4} : 4 ))
+
 failed=0
 for case_name in "${cases[@]}"; do
   log=$build/$case_name.log
   status=0
-  timeout 900 poppy sim -f "$build/files.f" --top tpd_clock_gate_tb --seed 1 --threads 4 --build-threads 4 \
+  timeout 900 poppy sim -f "$build/files.f" --top tpd_clock_gate_tb --seed 1 --threads "$threads" --build-threads "$threads" \
     +case="$case_name" > "$log" 2>&1 || status=$?
-  grep -E '^engine|CLOCK GATE|%Error|error' "$log" | head -20 || true
+  grep -E '^engine|^scan shift|CLOCK GATE|%Error|error' "$log" | head -20 || true
   if [[ $status -ne 0 ]] || ! grep -q 'CLOCK GATE PASS' "$log" || grep -q 'CLOCK GATE FAIL' "$log"; then
     echo "clock gate bench failed in case $case_name (exit $status), see $log"
     failed=1
