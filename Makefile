@@ -165,14 +165,15 @@ check-clock:
 	python3 flow/scripts/check_clock.py --build $(BUILD)
 
 # ENGINE CLOCK GATES
-# Each engine's gated clock must stop while the engine is idle and run while it decodes.
+# Each engine's gated clock must stop while the engine is idle and run while it decodes. Each stage gate must pass
+# exactly the edges that load its bank, and every gate of the block must pass the clock in scan shift.
 .PHONY: clock-gate-bench
 clock-gate-bench:
 	bash tools/clock_gate_bench.sh
 
-# SRAM READS AND STORE LOADS
-# Extrinsic SRAM reads and write store loads of both engines against the pass schedule; the fault run passes only
-# if the bench passes on the RTL and fails on each patch in tests/faults that adds an idle read or load.
+# SRAM READS, WRITES AND STORE LOADS
+# SRAM reads and writes and write store loads of both engines against the pass schedule; the fault run passes only
+# if the bench passes on the RTL and fails on each patch in tests/faults that adds an idle read, load or write.
 .PHONY: access-bench access-bench-fault
 access-bench:
 	bash tools/access_bench.sh

@@ -124,9 +124,7 @@ module tpd
 
   // ENGINES
   for (genvar e = 0; e < NUM_ENGINES; e++) begin : gen_engine
-    tpd_engine #(
-      .ENGINE_ID(e)
-    ) u_engine (
+    tpd_engine u_engine (
       .clk(clk_core),
       .rst_n(rst_engine_n[e]),
       .test_mode(test_mode),

@@ -1,11 +1,7 @@
 // One decoder engine: seven SRAMs, pass control, transform pipeline and result buffer.
 module tpd_engine
   import tpd_pkg::*;
-#(
-  // verilator lint_off UNUSEDPARAM
-  parameter int ENGINE_ID = 0          // the packer reports the engine
-  // verilator lint_on UNUSEDPARAM
-) (
+(
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
@@ -56,6 +52,7 @@ module tpd_engine
   logic [1:0] read_rotation;
   logic pass_column;
   logic pass_first;
+  logic pass_last;
   logic [2:0] pass_scale;
   logic [1:0] pass_code;
   logic [2:0] beta;
@@ -91,6 +88,7 @@ module tpd_engine
     .read_rotation(read_rotation),
     .pass_column(pass_column),
     .pass_first(pass_first),
+    .pass_last(pass_last),
     .pass_scale(pass_scale),
     .pass_code(pass_code),
     .beta(beta),
@@ -272,7 +270,9 @@ module tpd_engine
 
   tpd_search u_search (
     .clk(eng_clk),
+    .gate_clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(fht_valid),
     .in_slot(fht_slot),
     .in_code(fht_code),
@@ -290,7 +290,9 @@ module tpd_engine
   // EXTRINSIC STAGE
   tpd_soft_out u_soft_out (
     .clk(eng_clk),
+    .gate_clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(search_valid),
     .in_slot(search_slot),
     .in_code(search_code),
@@ -317,6 +319,7 @@ module tpd_engine
     .rst_n(rst_n),
     .scan_en(scan_en),
     .pass_column(pass_column),
+    .pass_last(pass_last),
     .row_code(row_code),
     .col_code(col_code),
     .next_vector_valid(search_valid),

@@ -202,9 +202,15 @@ module tpd_fht
   end
 
   // OUTPUT REGISTER
-  // The low bit is the same for the eight values of a block, so it is registered once.
+  // The low bit is the same for the eight values of a block, so it is registered once. The values
+  // load only with a B half, through a gate whose enable is the next valid, and hold in between,
+  // so the search sees no change while its input is not valid.
   logic [F_WIDTH-2:0] f_high_q [64];
   logic [7:0] f_parity_q;
+  logic out_load;
+  logic out_clk;
+
+  assign out_load = valid_q & half_b_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -212,13 +218,20 @@ module tpd_fht
       out_slot <= '0;
       out_code <= CODE_RM64;
     end else begin
-      out_valid <= valid_q & half_b_q;
+      out_valid <= out_load;
       out_slot <= slot_q;
       out_code <= code_q;
     end
   end
 
-  always_ff @(posedge clk) begin
+  tpd_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_load),
+    .test_enable(scan_en),
+    .gclk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     for (int position = 0; position < 64; position++) begin
       f_high_q[position] <= f_next[F_WIDTH*position + 1 +: F_WIDTH-1];
     end

@@ -32,6 +32,7 @@ module tpd_iter_ctrl
   // PASS
   output logic pass_column,
   output logic pass_first,
+  output logic pass_last,              // the frame's last pass, whose extrinsic values nothing reads
   output logic [2:0] pass_scale,
   output logic [1:0] pass_code,
   output logic [2:0] beta,
@@ -199,21 +200,25 @@ module tpd_iter_ctrl
   logic [23:0] next_scales;
   logic [1:0] next_row_code;
   logic [1:0] next_col_code;
+  logic [1:0] next_iter_m1;
 
   assign next_scales = start ? buffer_cfg[start_buffer].scales : cfg.scales;
   assign next_row_code = start ? buffer_cfg[start_buffer].row_code : cfg.row_code;
   assign next_col_code = start ? buffer_cfg[start_buffer].col_code : cfg.col_code;
   assign next_half = start ? 3'd0 : half + 3'd1;
+  assign next_iter_m1 = start ? buffer_cfg[start_buffer].iter_m1 : cfg.iter_m1;
 
   always_ff @(posedge eng_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_column <= 1'b0;
       pass_first <= 1'b1;
+      pass_last <= 1'b0;
       pass_scale <= '0;
       pass_code <= '0;
     end else if (start || next_pass) begin
       pass_column <= next_half[0];
       pass_first <= next_half == 3'd0;
+      pass_last <= next_half == {next_iter_m1, 1'b1};
       pass_scale <= next_scales[3*next_half +: 3];
       pass_code <= next_half[0] ? next_col_code : next_row_code;
     end

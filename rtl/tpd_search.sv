@@ -2,8 +2,10 @@
 module tpd_search
   import tpd_pkg::*;
 (
-  input  logic clk,
+  input  logic clk,                    // engine clock, for the valid registers
+  input  logic gate_clk,               // free-running, for the stage gates
   input  logic rst_n,
+  input  logic scan_en,
   input  logic in_valid,
   input  logic [2:0] in_slot,
   input  logic [1:0] in_code,
@@ -71,7 +73,18 @@ module tpd_search
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage register loads through a gate on the free-running clock whose enable is its valid,
+  // and holds while no vector passes.
+  logic first_clk;
+
+  tpd_clock_gate u_first_gate (
+    .clk(gate_clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gclk(first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     y_q <= in_y;
     for (int group = 0; group < 8; group++) begin
       for (int place = 0; place < 4; place++) begin
@@ -175,7 +188,16 @@ module tpd_search
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic out_clk;
+
+  tpd_clock_gate u_out_gate (
+    .clk(gate_clk),
+    .enable(valid_q),
+    .test_enable(scan_en),
+    .gclk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     out_y <= y_q;
     out_neg <= neg_next;
     for (int word = 0; word < 8; word++) begin

@@ -2,8 +2,10 @@
 module tpd_soft_out
   import tpd_pkg::*;
 (
-  input  logic clk,
+  input  logic clk,                    // engine clock, for the valid register
+  input  logic gate_clk,               // free-running, for the stage gate
   input  logic rst_n,
+  input  logic scan_en,
   input  logic in_valid,
   input  logic [2:0] in_slot,
   input  logic [1:0] in_code,
@@ -139,7 +141,18 @@ module tpd_soft_out
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The stage register loads through a gate whose enable is the incoming valid, and holds the last
+  // vector's values, so the corner turn's store inputs stay still between vectors.
+  logic stage_clk;
+
+  tpd_clock_gate u_stage_gate (
+    .clk(gate_clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gclk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     beta_q <= in_beta;
     out_hard <= hard;
     out_disagree <= disagree;

@@ -9,6 +9,7 @@ module tpd_tile_out
 
   // PASS
   input  logic pass_column,
+  input  logic pass_last,
   input  logic [1:0] row_code,
   input  logic [1:0] col_code,
 
@@ -189,7 +190,7 @@ module tpd_tile_out
       write_active <= next_active;
       write_index <= next_index;
       write_group <= next_group;
-      ext_wr_en <= {4{next_active}};
+      ext_wr_en <= {4{next_active & !pass_last}};
     end
   end
 

@@ -81,6 +81,14 @@ patch = "tests/faults/clock_gate_enable.patch"
 command = "make clock-gate-bench"
 says = "clock ran while idle"
 
+# A stage gate held open loads its bank while the valid is low, which changes no port; the clock gate
+# bench must name the gate.
+[[fault]]
+name = "search_gate_enable"
+patch = "tests/faults/search_gate_enable.patch"
+command = "make clock-gate-bench"
+says = "u_search.u_out_gate clock ran while its bank holds"
+
 # An extrinsic SRAM read in a frame's first pass, or a write store load without a vector, costs power and changes
 # no port; the access bench must see both.
 [[fault]]
@@ -94,3 +102,10 @@ name = "store_load_enable"
 patch = "tests/faults/store_load_enable.patch"
 command = "make access-bench"
 says = "loaded at an edge with no vector"
+
+# Extrinsic writes in the frame's last pass are overwritten before any read, so no port shows them.
+[[fault]]
+name = "last_pass_write"
+patch = "tests/faults/last_pass_write.patch"
+command = "make access-bench"
+says = "[extrinsic writes]"

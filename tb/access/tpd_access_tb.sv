@@ -1,4 +1,4 @@
-// Extrinsic SRAM reads and write store loads of both engines against the pass schedule.
+// SRAM reads and writes and write store loads of both engines against the pass schedule.
 module tpd_access_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -40,6 +40,13 @@ module tpd_access_tb;
   localparam int GATES_PER_VECTOR = 16;
   localparam int LOADS_PER_PASS = VECTORS * GATES_PER_VECTOR / GATES;
 
+  // Every pass writes each extrinsic word {0, tile} once in every extrinsic SRAM, except the
+  // frame's last scheduled pass, the column pass of its last iteration, which writes none. A frame
+  // that stops early writes its last pass. Channel beat k of a frame is written to {buffer,
+  // k[8:5], k[2:0]}, byte lane k[4:3], value bit c of SRAM j from bit 3c + j of the beat.
+  localparam int PASS_EXT_WRITES = TILES;
+  localparam int LAST_PASS_EXT_WRITES = 0;
+
   // DUT
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -79,6 +86,17 @@ module tpd_access_tb;
   logic ext_ren [NUM_ENGINES][NUM_EXT_SRAMS];
   logic [7:0] ext_addr [NUM_ENGINES][NUM_EXT_SRAMS];
 
+  // SRAM WRITE PORTS
+  logic ch_wmen [NUM_ENGINES][NUM_CH_SRAMS];
+  logic ch_wwen [NUM_ENGINES][NUM_CH_SRAMS];
+  logic [7:0] ch_waddr [NUM_ENGINES][NUM_CH_SRAMS];
+  logic [31:0] ch_wmask [NUM_ENGINES][NUM_CH_SRAMS];
+  logic [31:0] ch_wdata [NUM_ENGINES][NUM_CH_SRAMS];
+  logic ext_wmen [NUM_ENGINES][NUM_EXT_SRAMS];
+  logic ext_wwen [NUM_ENGINES][NUM_EXT_SRAMS];
+  logic [7:0] ext_waddr [NUM_ENGINES][NUM_EXT_SRAMS];
+  logic [31:0] ext_wmask [NUM_ENGINES][NUM_EXT_SRAMS];
+
   // DELIVERED VECTORS
   logic vector_valid [NUM_ENGINES];
   logic [2:0] vector_slot [NUM_ENGINES];
@@ -110,6 +128,39 @@ module tpd_access_tb;
     assign ext_addr[e][1] = dut.gen_engine[e].u_engine.u_ext_sram1.u_macro.B_ADDR;
     assign ext_addr[e][2] = dut.gen_engine[e].u_engine.u_ext_sram2.u_macro.B_ADDR;
     assign ext_addr[e][3] = dut.gen_engine[e].u_engine.u_ext_sram3.u_macro.B_ADDR;
+
+    assign ch_wmen[e][0] = dut.gen_engine[e].u_engine.u_ch_sram0.u_macro.A_MEN;
+    assign ch_wmen[e][1] = dut.gen_engine[e].u_engine.u_ch_sram1.u_macro.A_MEN;
+    assign ch_wmen[e][2] = dut.gen_engine[e].u_engine.u_ch_sram2.u_macro.A_MEN;
+    assign ch_wwen[e][0] = dut.gen_engine[e].u_engine.u_ch_sram0.u_macro.A_WEN;
+    assign ch_wwen[e][1] = dut.gen_engine[e].u_engine.u_ch_sram1.u_macro.A_WEN;
+    assign ch_wwen[e][2] = dut.gen_engine[e].u_engine.u_ch_sram2.u_macro.A_WEN;
+    assign ch_waddr[e][0] = dut.gen_engine[e].u_engine.u_ch_sram0.u_macro.A_ADDR;
+    assign ch_waddr[e][1] = dut.gen_engine[e].u_engine.u_ch_sram1.u_macro.A_ADDR;
+    assign ch_waddr[e][2] = dut.gen_engine[e].u_engine.u_ch_sram2.u_macro.A_ADDR;
+    assign ch_wmask[e][0] = dut.gen_engine[e].u_engine.u_ch_sram0.u_macro.A_BM;
+    assign ch_wmask[e][1] = dut.gen_engine[e].u_engine.u_ch_sram1.u_macro.A_BM;
+    assign ch_wmask[e][2] = dut.gen_engine[e].u_engine.u_ch_sram2.u_macro.A_BM;
+    assign ch_wdata[e][0] = dut.gen_engine[e].u_engine.u_ch_sram0.u_macro.A_DIN;
+    assign ch_wdata[e][1] = dut.gen_engine[e].u_engine.u_ch_sram1.u_macro.A_DIN;
+    assign ch_wdata[e][2] = dut.gen_engine[e].u_engine.u_ch_sram2.u_macro.A_DIN;
+
+    assign ext_wmen[e][0] = dut.gen_engine[e].u_engine.u_ext_sram0.u_macro.A_MEN;
+    assign ext_wmen[e][1] = dut.gen_engine[e].u_engine.u_ext_sram1.u_macro.A_MEN;
+    assign ext_wmen[e][2] = dut.gen_engine[e].u_engine.u_ext_sram2.u_macro.A_MEN;
+    assign ext_wmen[e][3] = dut.gen_engine[e].u_engine.u_ext_sram3.u_macro.A_MEN;
+    assign ext_wwen[e][0] = dut.gen_engine[e].u_engine.u_ext_sram0.u_macro.A_WEN;
+    assign ext_wwen[e][1] = dut.gen_engine[e].u_engine.u_ext_sram1.u_macro.A_WEN;
+    assign ext_wwen[e][2] = dut.gen_engine[e].u_engine.u_ext_sram2.u_macro.A_WEN;
+    assign ext_wwen[e][3] = dut.gen_engine[e].u_engine.u_ext_sram3.u_macro.A_WEN;
+    assign ext_waddr[e][0] = dut.gen_engine[e].u_engine.u_ext_sram0.u_macro.A_ADDR;
+    assign ext_waddr[e][1] = dut.gen_engine[e].u_engine.u_ext_sram1.u_macro.A_ADDR;
+    assign ext_waddr[e][2] = dut.gen_engine[e].u_engine.u_ext_sram2.u_macro.A_ADDR;
+    assign ext_waddr[e][3] = dut.gen_engine[e].u_engine.u_ext_sram3.u_macro.A_ADDR;
+    assign ext_wmask[e][0] = dut.gen_engine[e].u_engine.u_ext_sram0.u_macro.A_BM;
+    assign ext_wmask[e][1] = dut.gen_engine[e].u_engine.u_ext_sram1.u_macro.A_BM;
+    assign ext_wmask[e][2] = dut.gen_engine[e].u_engine.u_ext_sram2.u_macro.A_BM;
+    assign ext_wmask[e][3] = dut.gen_engine[e].u_engine.u_ext_sram3.u_macro.A_BM;
 
     assign vector_valid[e] = dut.gen_engine[e].u_engine.vector_valid;
     assign vector_slot[e] = dut.gen_engine[e].u_engine.vector_slot;
@@ -170,6 +221,18 @@ module tpd_access_tb;
   int last_store_edges [NUM_ENGINES][GATES];
   int pass_loads [NUM_ENGINES][GATES];
 
+  // writes
+  typedef struct {
+    int beat;
+    logic [23:0] values;
+  } frame_beat_t;
+
+  frame_beat_t ch_beats [NUM_ENGINES][$];   // accepted frame beats not yet written
+  bit ch_buffer [NUM_ENGINES];
+  bit written_buffers [NUM_ENGINES][$];     // buffer of each written frame not yet closed
+  int ext_writes [NUM_ENGINES][NUM_EXT_SRAMS][int];              // by pass since reset
+  bit [TILES-1:0] ext_written [NUM_ENGINES][NUM_EXT_SRAMS][int];
+
   // totals
   int frames_checked [NUM_ENGINES];
   int passes_expected [NUM_ENGINES];
@@ -177,6 +240,10 @@ module tpd_access_tb;
   longint ext_reads_checked [NUM_ENGINES];
   longint ch_reads_checked [NUM_ENGINES];
   longint loads_checked [NUM_ENGINES];
+  longint ch_writes_checked [NUM_ENGINES];
+  longint ext_writes_checked [NUM_ENGINES];
+  int quiet_last_passes [NUM_ENGINES];
+  int written_last_passes [NUM_ENGINES];
 
   function automatic void fail(string check, string why);
     if (failed) return;
@@ -195,6 +262,12 @@ module tpd_access_tb;
       read_passes[e].delete();
       vectors[e] = 0;
       vector_pending[e] = 0;
+      ch_beats[e].delete();
+      written_buffers[e].delete();
+      for (int s = 0; s < NUM_EXT_SRAMS; s++) begin
+        ext_writes[e][s].delete();
+        ext_written[e][s].delete();
+      end
       for (int g = 0; g < GATES; g++) pass_loads[e][g] = 0;
     end
   endfunction
@@ -210,6 +283,7 @@ module tpd_access_tb;
       packet_beat++;
     end
     if (!packet_open) return;
+    if (!packet_cfg) ch_beats[next_engine].push_back('{beat: packet_beat, values: in_data});
     last = packet_cfg ? CFG_BEATS - 1 : FRAME_BEATS - 1;
     if (eop || packet_beat == last) begin
       if (eop && packet_beat == last && !packet_cfg) begin
@@ -223,10 +297,12 @@ module tpd_access_tb;
   // FRAME CHECK
   // A status word closes its frame. The frame ran two passes an iteration, row pass first, and
   // its passes are the oldest ones of its engine not yet given to a frame.
-  function automatic void check_frame(int e, int iterations);
+  function automatic void check_frame(int e, int iterations, bit stopped);
     pass_reads_t record;
     int expected;
+    int writes;
     bit buffer;
+    bit last;
     if (iterations < 1 || iterations > 4) begin
       fail("extrinsic reads", $sformatf("status word %08h gives %0d iterations", out_data, iterations));
       return;
@@ -251,7 +327,30 @@ module tpd_access_tb;
                                             e, frames_checked[e], p, p % 2 ? "column" : "row", s, record.ext_reads[s], expected));
         ext_reads_checked[e] += record.ext_reads[s];
       end
+
+      // extrinsic writes
+      last = p == 2 * iterations - 1;
+      expected = last && !stopped ? LAST_PASS_EXT_WRITES : PASS_EXT_WRITES;
+      for (int s = 0; s < NUM_EXT_SRAMS; s++) begin
+        writes = ext_writes[e][s].exists(record.pass) ? ext_writes[e][s][record.pass] : 0;
+        if (writes != expected)
+          fail("extrinsic writes", $sformatf("engine %0d frame %0d pass %0d (%s%s) wrote extrinsic SRAM %0d %0d times, expected %0d",
+                                             e, frames_checked[e], p, p % 2 ? "column" : "row",
+                                             last ? (stopped ? ", last, stopped early" : ", last") : "", s, writes, expected));
+        ext_writes_checked[e] += writes;
+        ext_writes[e][s].delete(record.pass);
+        ext_written[e][s].delete(record.pass);
+      end
+      if (last && expected == 0) quiet_last_passes[e]++;
+      if (last && expected != 0) written_last_passes[e]++;
     end
+
+    // channel buffer
+    if (written_buffers[e].size() == 0)
+      fail("channel writes", $sformatf("engine %0d frame %0d was decoded but never written whole", e, frames_checked[e]));
+    else if (written_buffers[e].pop_front() != buffer)
+      fail("channel writes", $sformatf("engine %0d frame %0d reads frame buffer %0d, not the one it was written into",
+                                       e, frames_checked[e], buffer));
     frames_checked[e]++;
     passes_expected[e] += 2 * iterations;
   endfunction
@@ -266,7 +365,7 @@ module tpd_access_tb;
     end
     e = output_order.pop_front();
     if (out_data[24] !== 1'(e)) fail("frames", $sformatf("status word %08h names engine %0d, expected %0d", out_data, out_data[24], e));
-    check_frame(e, int'(out_data[22:20]));
+    check_frame(e, int'(out_data[22:20]), out_data[23]);
   endfunction
 
   // READ CHECK
@@ -335,6 +434,74 @@ module tpd_access_tb;
       record.buffer = pass_buffer[e];
       for (int s = 0; s < NUM_EXT_SRAMS; s++) record.ext_reads[s] = pass_ext_reads[e][s];
       read_passes[e].push_back(record);
+    end
+  endfunction
+
+  // WRITE CHECK
+  // Sampled in the cycle before the edge at which the macros take the write. An extrinsic write
+  // belongs to the pass of the last vector delivered, since a pass's first write follows its
+  // third vector and its last one leaves long before the next pass's first vector.
+  function automatic void check_writes(int e);
+    frame_beat_t beat;
+    int lane;
+    int pass;
+    logic [31:0] mask;
+
+    // channel SRAMs
+    for (int k = 0; k < NUM_CH_SRAMS; k++) begin
+      if ($isunknown({ch_wmen[e][k], ch_wwen[e][k]}))
+        fail("channel writes", $sformatf("engine %0d channel SRAM %0d write enables are unknown", e, k));
+      if (ch_wmen[e][k] !== ch_wwen[e][k] || ch_wmen[e][k] !== ch_wmen[e][0] || ch_waddr[e][k] !== ch_waddr[e][0]
+          || ch_wmask[e][k] !== ch_wmask[e][0])
+        fail("channel writes", $sformatf("engine %0d channel SRAM %0d write port differs from SRAM 0", e, k));
+    end
+    if (ch_wmen[e][0]) begin
+      if (ch_beats[e].size() == 0) begin
+        fail("channel writes", $sformatf("engine %0d channel SRAMs written at %0d with no frame beat outstanding", e, ch_waddr[e][0]));
+        return;
+      end
+      beat = ch_beats[e].pop_front();
+      lane = beat.beat / 8 % 4;
+      mask = 32'hFF << 8 * lane;
+      if (ch_waddr[e][0][6:0] !== {4'(beat.beat / 32), 3'(beat.beat % 8)} || ch_wmask[e][0] !== mask)
+        fail("channel writes", $sformatf("engine %0d frame beat %0d written at %0d with mask %08h, expected tile %0d mask %08h",
+                                         e, beat.beat, ch_waddr[e][0], ch_wmask[e][0], {4'(beat.beat / 32), 3'(beat.beat % 8)}, mask));
+      for (int k = 0; k < NUM_CH_SRAMS; k++) begin
+        for (int c = 0; c < 8; c++) begin
+          if (ch_wdata[e][k][8*lane + c] !== beat.values[3*c + k])
+            fail("channel writes", $sformatf("engine %0d frame beat %0d value %0d bit %0d written as %b", e, beat.beat, c, k,
+                                             ch_wdata[e][k][8*lane + c]));
+        end
+      end
+      if (beat.beat == 0) ch_buffer[e] = ch_waddr[e][0][7];
+      else if (ch_waddr[e][0][7] !== ch_buffer[e])
+        fail("channel writes", $sformatf("engine %0d frame beat %0d changes frame buffer", e, beat.beat));
+      if (beat.beat == FRAME_BEATS - 1) written_buffers[e].push_back(ch_buffer[e]);
+      ch_writes_checked[e]++;
+    end
+
+    // extrinsic SRAMs
+    for (int s = 0; s < NUM_EXT_SRAMS; s++) begin
+      if ($isunknown({ext_wmen[e][s], ext_wwen[e][s]}))
+        fail("extrinsic writes", $sformatf("engine %0d extrinsic SRAM %0d write enables are unknown", e, s));
+      if (ext_wmen[e][s] !== ext_wwen[e][s])
+        fail("extrinsic writes", $sformatf("engine %0d extrinsic SRAM %0d has A_MEN %b and A_WEN %b", e, s, ext_wmen[e][s], ext_wwen[e][s]));
+      if (!ext_wmen[e][s]) continue;
+      if (vectors[e] == 0) begin
+        fail("extrinsic writes", $sformatf("engine %0d extrinsic SRAM %0d written at %0d before any vector", e, s, ext_waddr[e][s]));
+        continue;
+      end
+      pass = (vectors[e] - 1) / VECTORS;
+      if (ext_wmask[e][s] !== '1 || ext_waddr[e][s][7] !== 1'b0)
+        fail("extrinsic writes", $sformatf("engine %0d extrinsic SRAM %0d written at %0d with mask %08h", e, s, ext_waddr[e][s], ext_wmask[e][s]));
+      if (!ext_writes[e][s].exists(pass)) begin
+        ext_writes[e][s][pass] = 0;
+        ext_written[e][s][pass] = '0;
+      end
+      if (ext_written[e][s][pass][ext_waddr[e][s][6:0]])
+        fail("extrinsic writes", $sformatf("engine %0d extrinsic SRAM %0d word %0d written twice in pass %0d", e, s, ext_waddr[e][s], pass));
+      ext_written[e][s][pass][ext_waddr[e][s][6:0]] = 1'b1;
+      ext_writes[e][s][pass]++;
     end
   endfunction
 
@@ -439,7 +606,10 @@ module tpd_access_tb;
     #(period_ns / 2.0);
     for (int e = 0; e < NUM_ENGINES; e++) begin
       check_store(e);
-      if (checking) check_reads(e);
+      if (checking) begin
+        check_reads(e);
+        check_writes(e);
+      end
     end
 
     // The synchronized reset reaches the engines a few edges after rst_n falls, so the checks rest
@@ -495,6 +665,15 @@ module tpd_access_tb;
     for (int e = 0; e < NUM_ENGINES; e++) begin
       $display("engine %0d: %0d frames, %0d passes, %0d channel and %0d extrinsic reads, %0d store loads checked",
                e, frames_checked[e], store_passes_checked[e], ch_reads_checked[e], ext_reads_checked[e], loads_checked[e]);
+      $display("engine %0d: %0d channel and %0d extrinsic writes checked, %0d last passes without writes, %0d stopped early",
+               e, ch_writes_checked[e], ext_writes_checked[e], quiet_last_passes[e], written_last_passes[e]);
+      if (ch_beats[e].size() != 0 || written_buffers[e].size() != 0)
+        fail("channel writes", $sformatf("engine %0d has %0d frame beats not written and %0d written frames not decoded",
+                                         e, ch_beats[e].size(), written_buffers[e].size()));
+      for (int s = 0; s < NUM_EXT_SRAMS; s++) begin
+        if (ext_writes[e][s].num() != 0)
+          fail("extrinsic writes", $sformatf("engine %0d extrinsic SRAM %0d has writes in passes that no frame accounts for", e, s));
+      end
       if (frames_checked[e] == 0) fail("frames", $sformatf("engine %0d decoded no frame", e));
       if (read_passes[e].size() != 0 || ch_reads[e] % TILES != 0)
         fail("extrinsic reads", $sformatf("engine %0d read passes that no frame accounts for", e));
