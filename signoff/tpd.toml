@@ -59,18 +59,24 @@ reason = "with test_mode high the synchronizer is bypassed and the tester holds 
 [decks]
 extra_rules = false
 
+# POWER
+# Release 1.2 draws at least 10% less than release 1.1's 376.7 mW on the same workload (run 017).
+[[goal]]
+figure = "power_mw"
+max = 339
+
 # HAND-OFF VIEWS
-# The committed abstract and timing models equal the ones that make views writes from this layout.
+# Release 1.2's committed abstract and timing models equal the ones that make views writes from this layout.
 [[rebuilt]]
-committed = "views/tpd.lef"
+committed = "views/1.2/tpd.lef"
 built = "build/$build/views/tpd.lef"
 
 [[rebuilt]]
-committed = "views/tpd_slow.lib"
+committed = "views/1.2/tpd_slow.lib"
 built = "build/$build/views/tpd_slow.lib"
 
 [[rebuilt]]
-committed = "views/tpd_fast.lib"
+committed = "views/1.2/tpd_fast.lib"
 built = "build/$build/views/tpd_fast.lib"
 
 # FAULTS
