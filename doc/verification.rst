@@ -254,8 +254,50 @@ below on the current RTL.
      - 2,020
      - 7,313
 
+Release 1.2 adds four stage gates to each engine on the free-running clock
+(``u_fht.u_out_gate``, ``u_search.u_first_gate``, ``u_search.u_out_gate``
+and ``u_soft_out.u_stage_gate``). The testbench checks each of them at every
+edge: the gate must pass the edge exactly when its stage's valid loads
+(``u_fht.out_valid``, ``u_search.valid_q``, ``u_search.out_valid``,
+``u_soft_out.out_valid`` one edge later), it must follow its own enable pin,
+and its bank must equal the inputs sampled before a passed edge and stay
+unchanged across a stopped one. Each gate must be checked at 200 loads and
+200 held edges at least. At the end of each case ``scan_en`` and
+``test_mode`` rise for 16 cycles, in which every one of the block's 379
+gates must pass the clock, and the gates must close again after it. On the
+release 1.2 RTL (commit 5f4ce0c) every stage gate of an engine gave the same
+counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 24 24
+
+   * - Case
+     - Engine
+     - Edges loaded
+     - Edges held
+   * - ``idle``
+     - 0
+     - 912
+     - 7,907
+   * - ``idle``
+     - 1
+     - 528
+     - 8,291
+   * - ``workload``
+     - 0
+     - 3,600
+     - 5,836
+   * - ``workload``
+     - 1
+     - 3,088
+     - 6,348
+
 The sign-off configuration plants the held-open enable as a fault
-(``clock_gate_enable``), so every whole sign-off shows that
+(``clock_gate_enable``), and a search gate held open as another
+(``search_gate_enable``, which stops the testbench with ``engine 0
+u_search.u_out_gate clock ran while its bank holds (valid low)``), so every
+whole sign-off shows that
 ``make clock-gate-bench`` passes on the design and fails on the fault.
 With the gate enable held at 1 the testbench stops at the first idle check
 (``engine 0 clock ran while idle``), and with the enable reduced to the
@@ -289,6 +331,19 @@ The expected counts follow from the engine schedule:
   2 (b mod 2) and 2 (b mod 2) + 1, and column c of a group loads the gates
   of nibble column c mod 2 in quarter c / 2. That is 16 gates a vector,
   and every gate loads exactly 8 times a pass.
+
+Since release 1.2 the testbench also watches every SRAM's write port. Each
+pass but the frame's last scheduled one (the column pass of its last
+iteration) must write every word 0 to 127 of each extrinsic SRAM exactly
+once, and that last pass must write none, unless the frame stopped early.
+Each frame beat must reach the channel SRAMs in order with the expected
+address, byte lane and data, and the frame must be decoded from the buffer
+it was written into. In ``workload`` 13 last passes wrote nothing, and
+3,584 and 3,072 channel writes and 25,088 and 21,504 extrinsic writes were
+checked (engines 0 and 1); in ``early_stop`` 5 full-length frames had a
+silent last pass and 8 early-stopped frames wrote theirs. The planted fault
+``last_pass_write`` (``pass_last`` held low) stops it with ``engine 0 frame
+0 pass 7 (column, last) wrote extrinsic SRAM 0 128 times, expected 0``.
 
 Each store gate is checked at every edge against the gates that the vector
 of the previous cycle selects, so a load in a cycle without a vector fails
@@ -430,6 +485,10 @@ Known limits
   decoded bits of a clean frame. The cases therefore sit near each code
   pair's decoding threshold, where the model's exact outputs depend on every
   extrinsic value.
+- On the release 1.2 RTL (commit 5f4ce0c) sign-off's mutants caught 30 of
+  30 over all modules and 16 of 20 in control logic, in 1,094 s. The draws
+  did not fall on the new gate enables or on ``pass_last``, and the four
+  survivors are the ones answered above.
 - The four control mutants stay survivors in the sign-off's own count
   (16 of 20, against its bar of 70%), which neither reads our proofs nor
   runs the clock gate and access testbenches. Of them, the packer reset is
