@@ -1,8 +1,9 @@
 # EQUIVALENCE
 # eqcheck compares the netlist of a layout stage with a reference that gatesyn writes from the RTL. It refuses a
 # path through a symbolic link and inputs in its own folder, so it runs in the real folder with the inputs one
-# below. Only exit 0 is a pass; a run out of budget ends with 2.
-EQUIV_WALL_S ?= 1800
+# below. Only exit 0 is a pass; a run out of budget ends with 2. A proof of the final netlist takes about 80 s on
+# four threads, and the budget leaves room for a slower machine.
+EQUIV_WALL_S ?= 300
 EQUIV_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
