@@ -258,9 +258,12 @@ include tools/equivalence.mk
 
 equivalence: $(EQUIV_DIR)/$(EQUIV_STAGE).pass
 
-# The proof seen failing on a bad input: the same job on the final netlist with the output buffer of out_valid
-# replaced by an inverter must end with a difference.
+# The proof seen failing on bad inputs: the same job must end with a difference on two copies of the final
+# netlist, one with the output buffer of out_valid replaced by an inverter and one with the D inputs of the
+# in_ready and out_valid registers swapped. The swap shows within a few ticks of the reset. A swap of two out_data
+# registers shows only once a frame has been decoded, far deeper than the search reaches, and stays undecided.
 EQUIV_FAULT_DIR := $(BUILD)/equivalence_fault
+EQUIV_FAULTS := inverted swapped
 .PHONY: equivalence-fault
 
 equivalence-fault: flow/scripts/plant_netlist_fault.py
@@ -269,10 +272,15 @@ equivalence-fault: flow/scripts/plant_netlist_fault.py
 	mkdir -p $(EQUIV_FAULT_DIR)/inputs
 	cp $(EQUIV_DIR)/inputs/ref.v $(EQUIV_DIR)/inputs/ref.v.boxes $(EQUIV_FAULT_DIR)/inputs/
 	python3 flow/scripts/plant_netlist_fault.py --invert-output out_valid $(EQUIV_DIR)/inputs/6_final.v \
-		$(EQUIV_FAULT_DIR)/inputs/6_final.v
-	$(MAKE) --no-print-directory -o $(EQUIV_FAULT_DIR)/inputs/ref.v -o $(EQUIV_FAULT_DIR)/inputs/6_final.v \
-		$(EQUIV_FAULT_DIR)/6_final.differs EQUIV_DIR=$(EQUIV_FAULT_DIR) EQUIV_STAGE=6_final
-	@echo "equivalence-fault: the proof found the planted difference"
+		$(EQUIV_FAULT_DIR)/inputs/6_final_inverted.v
+	python3 flow/scripts/plant_netlist_fault.py --swap-registers in_ready out_valid $(EQUIV_DIR)/inputs/6_final.v \
+		$(EQUIV_FAULT_DIR)/inputs/6_final_swapped.v
+	for fault in $(EQUIV_FAULTS); do \
+		$(MAKE) --no-print-directory -o $(EQUIV_FAULT_DIR)/inputs/ref.v -o $(EQUIV_FAULT_DIR)/inputs/6_final_$$fault.v \
+			$(EQUIV_FAULT_DIR)/6_final_$$fault.differs EQUIV_DIR=$(EQUIV_FAULT_DIR) EQUIV_STAGE=6_final_$$fault \
+			|| exit 1; \
+	done
+	@echo "equivalence-fault: the proof found both planted differences"
 
 # CONTINUOUS INTEGRATION
 ci:

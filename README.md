@@ -150,7 +150,7 @@ installed kits (IHP SG13G2, and sky130 for the reference synthesis).
 | `make ci` | the landing test: model self-checks and case files, sign-off of function (lock, design, bench, coverage, mutants), the group loop, the flow at full size to the GDS, the views with their check and sign-off's rebuilt check, the stage check against `signoff/pending`, the floorplan check, early sign-off on the placed design, equivalence of the final netlist with the RTL, the same proof on a planted fault, and scan shift through every chain |
 | `make gds` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, post-route repair, fill and GDS into `build/tpd/` |
 | `make signoff` | the block to its GDS and views, the sign-off command with the release bars, and the project's own checks (outside CI) |
-| `make equivalence-fault` | the proof of the final netlist seen failing on a planted inverter |
+| `make equivalence-fault` | the proof of the final netlist seen failing on a planted inverter and on two swapped output registers |
 | `make views` | the hand-off views into `build/tpd/views/`; `make views-commit` copies the abstract and the timing models into `views/` |
 | `make check-views` | the views against each other and the DEF (`check-views-fault` shows it failing on a moved and a removed pin) |
 | `make timing-report`, `make reset-report` | the final block in each mode at each corner, timed as sign-off does, and its reset trees |
