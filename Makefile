@@ -314,6 +314,17 @@ unit-area: $(BUILD)/1_synth.v
 pin-table: $(BUILD)/6_final.odb
 	python3 scripts/pin_table.py --def $(BUILD)/6_final.def
 
+# CHIP FEED
+# Sign-off feeds each supply only where the chip's TopMetal2 straps cross the block's TopMetal1 straps of that net.
+# The pitch of one net's straps and the centre of the lowest VDD strap are the chip's, as the integration notes
+# give them; VSS lies half a pitch above VDD.
+CHIP_STRAP_PITCH := 664.7
+CHIP_STRAP_FIRST_VDD := 27.46
+.PHONY: power-sources
+power-sources: $(BUILD)/6_final.odb flow/scripts/power_sources.py
+	python3 flow/scripts/power_sources.py --def $(BUILD)/6_final.def --pitch $(CHIP_STRAP_PITCH) \
+		--first-vdd $(CHIP_STRAP_FIRST_VDD) --toml signoff/tpd.toml
+
 # runs/layout.png is this target's output, drawn from the final DEF at 5 um a pixel.
 layout-picture: $(BUILD)/6_final.odb flow/tpd/image.tcl
 	BUILD_DIR=$(BUILD) IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=runs/layout.png IMAGE_RESOLUTION=5 QT_QPA_PLATFORM=offscreen \

@@ -43,7 +43,9 @@ is an ECO on release 1.0's routed database, so for the chip:
   ns) are as before (flow, run 016).
 - Power on the testbench workload at the typical corner is 376.7 mW, 0.5
   mW (0.14%) over release 1.0's 376.2 mW, and static drop stays 0.125%
-  (VDD) and 0.134% (VSS) (sign-off, runs 015 and 017).
+  (VDD) and 0.134% (VSS) with every strap fed (sign-off, runs 015 and
+  017). Fed only at the crossings with the chip's TopMetal2 straps (Power),
+  it is 0.259% and 0.241% (run 018).
 - Release 1.1 is signed off with the release bars (run 017): DRC, LVS,
   antennas, timing at three corners, gate simulation and the frozen check
   of the ECO against release 1.0's layout all passed.
@@ -427,11 +429,51 @@ supply (``VDDARRAY!``) is on ``VDD``.
 The block draws 376.2 mW on the testbench workload at the signed-off
 period, at the typical corner (sign-off, run 013). With ideal supplies at
 every TopMetal1 strap, the static drop is 0.125% on ``VDD`` and 0.134% on
-``VSS`` (1.6 mV, sign-off, run 013). Of the 3% allowed per rail, the block
-therefore uses 0.134%, and the chip's grid from its pads to the straps may
-take the remaining 2.87% (31 mV at 1.08 V). The
-chip must join its TopMetal2 grid to every strap of both nets along its
-length, because the figure assumes every strap is fed.
+``VSS`` (1.6 mV, sign-off, run 013).
+
+The chip feeds the block on TopMetal2 only, and current enters a TopMetal1
+strap only where a chip strap of the same net crosses it. The block takes
+1% of the supply per rail at most, and leaves the chip's grid at least the
+other 2% of the 3% allowed. To keep to that, the chip's straps over the
+block must be as follows. Heights are from the block's lower edge, in its
+own orientation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Requirement
+   * - Direction
+     - Horizontal, across the block's vertical TopMetal1 straps
+   * - Nets
+     - ``VDD`` and ``VSS`` alternating, each ``VSS`` strap half a pitch
+       above a ``VDD`` strap
+   * - Pitch of each net
+     - 664.7 um
+   * - Width
+     - 10 um or more
+   * - Place
+     - ``VDD`` centred at y = 27.46 + k x 664.7 um and ``VSS`` at
+       y = 359.81 + k x 664.7 um, k = 0 to 3. The lowest ``VDD`` strap
+       starts at the lower end of the TopMetal1 straps (y = 22.46 um) and
+       the highest ``VSS`` strap ends at their upper end (y = 2358.94 um).
+   * - Connection
+     - TopVia2 over the whole overlap at each crossing with a TopMetal1
+       strap of the same net
+
+A finer grid serves too, if along every TopMetal1 strap the crossings of
+its own net are at most 664.7 um apart and each end of the strap lies
+within 340 um of one. The implementation plan derives the pitch and the
+width (Power grid, Chip feed).
+
+With these crossings as its only feed points, 140 a net, sign-off measured
+0.259% (3.11 mV) on ``VDD`` and 0.241% (2.89 mV) on ``VSS`` on release
+1.1's layout, against 0.125% and 0.134% with every strap fed (run 018).
+The chip's own drop from its pads to the crossings must stay within the
+rest of the 3%. Fed from both sides of the block at 376.7 mW, one chip
+strap of width W drops about 578 mV / W (W in um) along the block, so the
+10 um minimum alone would take 58 mV, and straps of 48 um take 12 mV.
 
 What the chip must keep
 -----------------------

@@ -412,6 +412,48 @@ macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and joins
 TopMetal1. TopMetal2 is left to the chip. Signals route on Metal1 to
 Metal5, and TopMetal1 carries only supply.
 
+Chip feed
+~~~~~~~~~
+
+The chip's grid reaches the block only on TopMetal2, whose straps run
+horizontally across our vertical TopMetal1 straps. Current enters a
+TopMetal1 strap only where a chip strap of the same net crosses it, so the
+strap's own resistance between crossings adds to the drop that sign-off
+sees with every strap ideal. We size the chip's straps so that the block
+takes at most 1% of the supply per rail (12 mV at the 1.2 V of the power
+corner) and leaves 2% to the chip's grid, which must carry the whole 0.3 A
+across the 3.57 mm die on TopMetal2 alone.
+
+- With every strap ideal, the rails and via stacks drop 1.6 mV (0.134%,
+  run 017).
+- The hottest strap, ``VSS`` at x = 950.24 um, collects 13.7 mA, and no
+  strap collects more than 9.5 uA per um of its length over any 200 um.
+  These figures assign the instance power of run 018 (release 1.1, 376.7 mW
+  at 1.2 V) to the nearest strap of each net, by a one-off estimate whose
+  script is not kept; sign-off's drop below is the measure.
+- A 4 um strap at 0.021 ohm/sq has 5.25 mohm/um. Loaded with i per um and
+  fed at crossings P apart, it drops i r P^2 / 8 midway. A strap end that
+  reaches P/2 beyond its last crossing drops the same.
+- Of the 12 mV, 10.4 mV remain for the straps. We keep half of that as
+  margin for the lumped estimate, so 9.5 uA/um x 5.25 mohm/um x P^2 / 8
+  must stay under 5.2 mV, which gives P of 913 um or less.
+
+The straps run 2336.48 um, from y = 22.46 to 2358.94 um. With the lowest
+``VDD`` strap on their lower end and the highest ``VSS`` strap on their
+upper end, every strap end lies within about P/2 of a crossing of its own
+net if 2336.48 um less the strap width is 3.5, 4.5 or more pitches. With
+10 um chip straps, 3.5 pitches give P = 664.7 um (2.5 pitches would give
+930.6 um, above the bound). The estimate is then 2.75 mV on the straps and
+4.4 mV (0.36%) in all. Sign-off, fed at these crossings alone, measured
+less (Integration notes, Power), as the estimate takes the hottest 200 um
+for a whole pitch and lets no current pass between straps on the rails.
+
+The width of 10 um is set by current density. At the design power of 0.5 W
+at 1.08 V, one chip strap carries 0.46 A x 664.7 / 2336.5 = 0.13 A, which
+needs 8.2 um of TopMetal2 at 16 mA/um if the chip feeds it from one side.
+A 4 x 10 um crossing holds 2 x 5 TopVia2 cuts, and the most that one
+crossing carries on the workload is 6.3 mA.
+
 Budgets
 -------
 
@@ -442,7 +484,9 @@ Budgets
        fanout 8 and one gating level come to about 2.9 ns by estimate, so
        the tree is designed and not left to defaults.
    * - Static IR drop
-     - 3% of 1.08 V is 32 mV per rail. TopMetal1 straps are the fed pins.
+     - 3% of 1.08 V is 32 mV per rail. The block takes at most 1%, fed
+       where the chip's TopMetal2 straps cross the TopMetal1 straps (Chip
+       feed).
    * - Group loop
      - 40 cycles (above).
    * - Frame interval

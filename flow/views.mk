@@ -76,25 +76,30 @@ views-commit: $(COMMITTED_VIEWS:%=$(VIEWS_DIR)/%)
 	cp $^ views/$(VIEWS_RELEASE)/
 
 # CHECKS
-# The views against each other and against the final DEF. check-views-fault moves one pin of the abstract and
-# removes another, and passes only if the check then fails on both.
+# The views against each other and against the final DEF, and the abstract against the last release's, whose
+# outline and pins the chip already holds. check-views-fault moves one pin of the abstract and removes another,
+# and passes only if the whole check and the comparison with the release each fail on both, naming the pin.
+VIEWS_REFERENCE_LEF ?= views/1.1/tpd.lef
 VIEWS_CHECK = python3 flow/scripts/check_views.py --views $(VIEWS_DIR) --def $(BUILD)/6_final.def \
-	--layer-map $(PLATFORM_DIR)/sg13g2.map
+	--layer-map $(PLATFORM_DIR)/sg13g2.map --reference $(VIEWS_REFERENCE_LEF)
+VIEWS_COMPARE = python3 flow/scripts/check_views.py --reference $(VIEWS_REFERENCE_LEF)
 
-check-views: views
+check-views: views $(VIEWS_REFERENCE_LEF)
 	$(VIEWS_CHECK)
 
-check-views-fault: views
+check-views-fault: views $(VIEWS_REFERENCE_LEF)
 	@mkdir -p $(VIEWS_DIR)/fault
 	python3 flow/scripts/check_views.py --fault-lef $(VIEWS_DIR)/tpd.lef $(VIEWS_DIR)/fault
 	@for lef in $(VIEWS_DIR)/fault/*.lef; do \
 		pin=$$(basename $$lef .lef); pin=$${pin#*_}; \
-		echo "== $$lef"; \
-		if $(VIEWS_CHECK) --lef $$lef > $$lef.log; then echo "check-views-fault: $$lef passed"; exit 1; fi; \
-		grep -v '^pass' $$lef.log; \
-		grep -v '^pass' $$lef.log | grep -q -F "$$pin" || { echo "check-views-fault: no failure names $$pin"; exit 1; }; \
+		for check in "$(VIEWS_CHECK)" "$(VIEWS_COMPARE)"; do \
+			echo "== $$check --lef $$lef"; \
+			if $$check --lef $$lef > $$lef.log; then echo "check-views-fault: $$lef passed"; exit 1; fi; \
+			grep -v '^pass' $$lef.log; \
+			grep -v '^pass' $$lef.log | grep -q -F "$$pin" || { echo "check-views-fault: no failure names $$pin"; exit 1; }; \
+		done; \
 	done
-	@echo "check-views-fault: the check failed on every faulty abstract, naming its pin"
+	@echo "check-views-fault: both checks failed on every faulty abstract, naming its pin"
 
 # MODEL AGAINST FLAT TIMING
 # Port slacks of the Liberty models in a one-instance wrapper, against those of the routed database, at each

@@ -245,6 +245,29 @@ The gated banks' power is mostly at their data pins, whose inputs change
 every cycle while the banks are closed. The plan's Release 1.2 power section
 takes its measures from these lines.
 
+Static drop with the chip's feed
+--------------------------------
+
+The same layout was given sign-off's power and drop checks twice, once fed
+over all its TopMetal1 straps (the default) and once only at the 140
+crossings of each net with the chip's TopMetal2 straps at the pitch of the
+plan's Chip feed section (``make power-sources``, 664.7 um a net):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed
+     - VDD
+     - VSS
+   * - Every TopMetal1 strap
+     - 0.125% (1.50 mV)
+     - 0.134% (1.61 mV)
+   * - Chip TopMetal2 crossings
+     - 0.259% (3.11 mV)
+     - 0.241% (2.89 mV)
+
+The worst points lie midway between crossings.
+
 Not covered: the split of a flop's internal power into clock and data uses
 one mean clock-pin energy per cell, not the slew of each pin, and glitches
 are left out, as in sign-off's own figure.

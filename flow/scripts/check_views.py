@@ -127,6 +127,7 @@ TOP_WORDS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS", "DATABASE", "END"
 def read_lef(path):
     macro = None
     size = None
+    origin = None
     pins = {}
     obstructions = {}
     pin = None
@@ -160,8 +161,8 @@ def read_lef(path):
                 macro = words[1]
             elif word == "SIZE":
                 size = (float(words[1]), float(words[3]))
-            elif word == "ORIGIN" and (float(words[1]), float(words[2])) != (0.0, 0.0):
-                raise Unparsed(f"{path}:{number}: origin off zero")
+            elif word == "ORIGIN":
+                origin = (float(words[1]), float(words[2]))
             elif word == "PIN":
                 pin = {"name": words[1], "direction": None, "use": "SIGNAL", "shapes": []}
                 pins[words[1]] = pin
@@ -177,7 +178,8 @@ def read_lef(path):
                 in_obs = False
     if macro is None or size is None:
         raise Unparsed(f"{path}: no MACRO or SIZE")
-    return {"macro": macro, "size": size, "pins": pins, "obstructions": obstructions}
+    return {"macro": macro, "size": size, "origin": origin or (0.0, 0.0), "pins": pins,
+            "obstructions": obstructions}
 
 
 # LIBERTY
@@ -411,6 +413,42 @@ def inside(point, rect):
     return rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]
 
 
+def shape_text(shape):
+    layer, (x1, y1, x2, y2) = shape
+    return f"{layer} {x2 - x1:g} x {y2 - y1:g} at ({x1:g}, {y1:g})"
+
+
+def compare_abstracts(report, path, reference_path):
+    try:
+        lef = read_lef(path)
+        reference = read_lef(reference_path)
+    except (Unparsed, ValueError, IndexError, OSError) as error:
+        report.item(False, f"abstracts {path} and {reference_path} read", [f"{type(error).__name__}: {error}"])
+        return
+    outline = [f"{key} {lef[key]}, reference {reference[key]}" for key in ("macro", "size", "origin")
+               if lef[key] != reference[key]]
+    report.item(not outline, f"LEF against {reference_path}: macro, SIZE and ORIGIN equal", outline)
+
+    differences = [] if reference["pins"] else ["the reference has no pins"]
+    differences += [f"{name} missing, reference has it" for name in sorted(set(reference["pins"]) - set(lef["pins"]))]
+    differences += [f"{name} not in the reference" for name in sorted(set(lef["pins"]) - set(reference["pins"]))]
+    for name in sorted(set(lef["pins"]) & set(reference["pins"])):
+        pin = lef["pins"][name]
+        old = reference["pins"][name]
+        for key in ("direction", "use"):
+            if pin[key] != old[key]:
+                differences.append(f"{name}: {key.upper()} {pin[key]}, reference {old[key]}")
+        shapes = sorted(pin["shapes"])
+        old_shapes = sorted(old["shapes"])
+        if shapes != old_shapes:
+            changed = [shape_text(s) for s in shapes if s not in old_shapes]
+            gone = [shape_text(s) for s in old_shapes if s not in shapes]
+            differences.append(f"{name}: {'; '.join(changed[:2]) or 'no other shape'}, where the reference has "
+                               f"{'; '.join(gone[:2]) or 'no other shape'}")
+    report.item(not differences, f"LEF against {reference_path}: {len(lef['pins'])} pins, each with the "
+                f"reference's name, direction, layers, shape sizes and places", differences)
+
+
 def check(args):
     report = Report()
     views = args.views
@@ -449,9 +487,10 @@ def check(args):
     lef = read("LEF", read_lef, paths["lef"])
     if lef is not None:
         same_ports(report, f"LEF {paths['lef']}", {n: p["direction"] for n, p in lef["pins"].items()}, ports)
-        report.item(lef["macro"] == DESIGN and lef["size"] == design["size"] and design["origin"] == (0, 0),
-                    f"LEF: macro {lef['macro']} of {lef['size'][0]} x {lef['size'][1]} um, die "
-                    f"{design['size'][0]} x {design['size'][1]} um")
+        report.item(lef["macro"] == DESIGN and lef["size"] == design["size"] and design["origin"] == (0, 0)
+                    and lef["origin"] == (0.0, 0.0),
+                    f"LEF: macro {lef['macro']} of {lef['size'][0]} x {lef['size'][1]} um at origin "
+                    f"{lef['origin']}, die {design['size'][0]} x {design['size'][1]} um")
         misplaced = []
         for name, pin in design["pins"].items():
             if name not in lef["pins"]:
@@ -616,14 +655,21 @@ def main():
     parser.add_argument("--def", dest="def_file", help="final DEF")
     parser.add_argument("--layer-map", help="the platform's GDS layer map")
     parser.add_argument("--lef", help="another abstract, in place of the views'")
+    parser.add_argument("--reference", metavar="LEF",
+                        help="an earlier release's abstract, whose outline and pins the abstract must keep")
     parser.add_argument("--fault-lef", nargs=2, metavar=("LEF", "FOLDER"),
                         help="write faulty copies of LEF into FOLDER and stop")
     args = parser.parse_args()
     if args.fault_lef:
         return write_faults(*args.fault_lef)
-    if not (args.views and args.def_file and args.layer_map):
-        parser.error("--views, --def and --layer-map are needed")
-    report = check(args)
+    if args.lef and args.reference and not (args.views or args.def_file or args.layer_map):
+        report = Report()
+    elif args.views and args.def_file and args.layer_map:
+        report = check(args)
+    else:
+        parser.error("--views, --def and --layer-map are needed, or --lef and --reference alone")
+    if args.reference:
+        compare_abstracts(report, args.lef or os.path.join(args.views, "tpd.lef"), args.reference)
     print(f"check_views: {report.failed} failed" if report.failed else "check_views: every check passed")
     return 1 if report.failed else 0
 

@@ -63,7 +63,7 @@ its own layout is not yet signed off.
 | ECO: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | passed (frozen check, run 017) |
 | Equivalence with the patched RTL | proved | sign-off's equiv and rtl passed, the own proof in under a minute, and it finds a planted fault (run 017) |
 | Power, testbench workload, typical corner | none | 376.7 mW (run 017; release 1.0: 376.2 mW, run 015) |
-| Static IR drop per rail | 3% or less | 0.125% / 0.134% (run 017) |
+| Static IR drop per rail | 3% or less | 0.259% / 0.241% fed at the chip's TopMetal2 crossings (run 018) |
 | Group loop, first read to last extrinsic write | 40 cycles or less | unchanged RTL of the engines' datapath; check of the patched copy in run 017 (26 and 40) |
 | Frame interval, four iterations, early stop off | 675 cycles or less | 563 cycles (bench, run 017) |
 | Synthesized cells | 230,000 (locked ceiling) | 174,937, of which 38,172 registers and 14 SRAMs (size check of the patched synthesis, run 017; release 1.0's: 175,016, run 015) |
@@ -131,8 +131,9 @@ Open and known limits:
 - The block synthesizes to about 175,000 cells, above the 150,000 known to
   fit the sign-off machine at 130 nm (design review R6): the sign-off
   command runs with `-j 2`.
-- IR drop assumes ideal supplies at the block's TopMetal1 pins; the chip's
-  grid above them adds its drop.
+- IR drop is fed only where the chip's TopMetal2 straps cross the block's
+  TopMetal1 straps, at the pitch that the integration notes require; the
+  chip's grid above them adds its drop.
 - The sky130 reference figures are estimates, because the sky130 SRAM has
   a typical view only.
 
@@ -152,7 +153,8 @@ installed kits (IHP SG13G2, and sky130 for the reference synthesis).
 | `make signoff` | the block to its GDS and views, the sign-off command with the release bars, and the project's own checks (outside CI) |
 | `make equivalence-fault` | the proof of the final netlist seen failing on a planted inverter and on two swapped output registers |
 | `make views` | the hand-off views into `build/tpd/views/`; `make views-commit` copies the abstract and the timing models into `views/` |
-| `make check-views` | the views against each other and the DEF (`check-views-fault` shows it failing on a moved and a removed pin) |
+| `make check-views` | the views against each other and the DEF, and the abstract against release 1.1's (`check-views-fault` shows both failing on a moved and a removed pin) |
+| `make power-sources` | sign-off's supply feed points at the crossings with the chip's TopMetal2 straps, written into `signoff/tpd.toml` |
 | `make timing-report`, `make reset-report` | the final block in each mode at each corner, timed as sign-off does, and its reset trees |
 | `make clock-gate-bench` | each engine's gated clock stops while idle and runs while it decodes |
 | `bash scripts/run_bench.sh` | the twelve testbench runs in Verilator |
