@@ -73,7 +73,7 @@ $(BUILD)/sky130/tpd.v: $(BUILD)/stamps/sky130_synth
 
 # FLOORPLAN, SCAN FLOPS AND GRID
 $(BUILD)/stamps/2_1_floorplan: $(BUILD)/1_synth.v $(FLOW_COMMON) flow/tpd/floorplan.tcl flow/tpd/scan.tcl \
-		flow/tpd/pins_south.txt flow/scripts/outline.py FORCE
+		flow/tpd/pins_south.txt flow/scripts/outline.py scripts/unit_area.py FORCE
 	$(stamp)
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/2_1_floorplan
@@ -114,7 +114,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/stamps/5_2_route
 	$(call layout_stage,detail_route,5_2_route)
 
 # POST-ROUTE REPAIR
-$(BUILD)/stamps/5_3_eco: $(BUILD)/5_2_route.odb $(FLOW_COMMON) flow/tpd/eco.tcl FORCE
+$(BUILD)/stamps/5_3_eco: $(BUILD)/5_2_route.odb $(FLOW_COMMON) flow/tpd/eco.tcl flow/tpd/extract_open.tcl FORCE
 	$(stamp)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/5_3_eco

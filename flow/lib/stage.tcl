@@ -289,6 +289,95 @@ proc keep_group_to {group pattern} {
     puts "[$group getName]: $released added cells released"
 }
 
+# Tree, port and repair buffers join no group, and legalization would move those placed in an engine's region out
+# of it. Before each legalization, every movable cell outside the groups that stands in one of the regions joins
+# its group.
+proc join_regions {groups} {
+    set block [ord::get_db_block]
+    set regions {}
+    foreach name $groups {
+        set group [$block findGroup $name]
+        if {$group eq "NULL"} {
+            error "no group $name"
+        }
+        foreach box [[$group getRegion] getBoundaries] {
+            lappend regions [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach region $regions {
+            lassign $region group x_min y_min x_max y_max
+            if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    puts "regions: $joined cells joined [join $groups {, }]"
+}
+
+# Area of the overlap of two boxes given as {x_min y_min x_max y_max}
+proc overlap_area {first second} {
+    lassign $first ax0 ay0 ax1 ay1
+    lassign $second bx0 by0 bx1 by1
+    set width [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+    set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
+    return [expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}]
+}
+
+proc box_corners {box} {
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Cell area of each group against the free area of its region: the rows in the region, less the placement
+# blockages over them
+proc report_regions {stage groups} {
+    set block [ord::get_db_block]
+    set blockages [lmap blockage [$block getBlockages] {box_corners [$blockage getBBox]}]
+    set rows [lmap row [$block getRows] {box_corners [$row getBBox]}]
+    set lines {}
+    foreach name $groups {
+        set group [$block findGroup $name]
+        set free 0.0
+        foreach region_box [[$group getRegion] getBoundaries] {
+            lassign [box_corners $region_box] x0 y0 x1 y1
+            foreach row $rows {
+                lassign $row rx0 ry0 rx1 ry1
+                if {[overlap_area $row [list $x0 $y0 $x1 $y1]] == 0} {
+                    continue
+                }
+                set part [list [expr {max($rx0, $x0)}] [expr {max($ry0, $y0)}] [expr {min($rx1, $x1)}] \
+                    [expr {min($ry1, $y1)}]]
+                set free [expr {$free + [overlap_area $part $part]}]
+                foreach blockage $blockages {
+                    set free [expr {$free - [overlap_area $part $blockage]}]
+                }
+            }
+        }
+        set free [expr {[microns [microns $free]]}]
+        set area 0.0
+        set cells 0
+        foreach inst [$group getInsts] {
+            set master [$inst getMaster]
+            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+            incr cells
+        }
+        lappend lines "region_${name}_cells $cells"
+        lappend lines [format "region_%s_cell_area_um2 %.1f" $name $area]
+        lappend lines [format "region_%s_free_area_um2 %.1f" $name $free]
+        lappend lines [format "region_%s_utilization_pct %.2f" $name [expr {100.0 * $area / $free}]]
+    }
+    append_figures $stage $lines
+}
+
 # Early and late arrival of the clock's rising edge at a pin, at one corner; empty where the pin sees the
 # falling edge instead, behind an odd count of inverters
 proc clock_arrival {pin corner} {
@@ -372,14 +461,28 @@ proc count_markers {report} {
 }
 
 # Extracts the routed wires and has the timer read them at every corner
-# The extraction is nominal. Each corner is timed with a copy whose capacitance is scaled to that corner's, and the
-# copies are removed once read.
 proc extract_stage {stage} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $::build_dir/$stage.spef
+    read_corner_spef $::build_dir/$stage.spef
+}
+
+# The same with OpenROAD's extractor, the engine that sign-off runs, on the stage's DEF. It runs in a session of
+# its own, since the router's database is not OpenROAD's, and writes the SPEF that sign-off would write.
+proc extract_open_stage {stage def} {
+    set spef $::build_dir/$stage.open.spef
+    exec env BUILD_DIR=$::build_dir EXTRACT_DEF=$def EXTRACT_OUTPUT=$spef \
+        openroad -no_init -no_splash -threads 1 -exit flow/tpd/extract_open.tcl \
+        > $::build_dir/logs/${stage}_open_extraction.log 2>@1
+    read_corner_spef $spef
+}
+
+# The extraction is nominal. Each corner is timed with a copy whose capacitance is scaled to that corner's, and the
+# copies are removed once read.
+proc read_corner_spef {nominal} {
     foreach corner $::corners {
-        set spef $::build_dir/$stage.$corner.spef
-        exec python3 flow/scripts/scale_spef.py $::build_dir/$stage.spef $spef \
+        set spef [file rootname $nominal].$corner.spef
+        exec python3 flow/scripts/scale_spef.py $nominal $spef \
             --resistance 1.0 --capacitance $::corner_capacitance($corner)
         read_spef -corner $corner $spef
         file delete $spef

@@ -6,7 +6,9 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # ROUTED TIMING
-extract_stage 5_3_eco_routed
+# The repair times the routed wires as sign-off extracts them. The router's own extraction read setup at slow
+# 23.5 ps worse (run 014), which the repair paid for in cells.
+extract_open_stage 5_3_eco_routed $build_dir/5_2_route.def
 report_figures 5_3_eco_routed 1
 
 # CONNECTIONS BEFORE REPAIR
@@ -39,8 +41,8 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Setup, then hold at both corners with the SRAM hold margin, on the extracted wires. Cells are not sized down,
-# for the reason given in the global route stage. Setup keeps 0.05 ns in hand for what still differs between the
-# scaled extraction and sign-off's.
+# for the reason given in the global route stage. Setup keeps 0.05 ns in hand for the nets that the repair
+# changes, which are timed on estimates until they are routed and extracted again.
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
 global_route -start_incremental
@@ -54,6 +56,7 @@ read_constraints
 # DETAILED PLACEMENT
 # Cells that the repair left alone are locked, so that only new and resized cells move.
 keep_group_to south_band {^(u_dispatch|u_packer)\.}
+join_regions {engine_0 engine_1}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -114,7 +117,7 @@ set unrouted [count_unrouted]
 save_stage 5_3_eco
 
 # REPORTS
-extract_stage 5_3_eco
+extract_open_stage 5_3_eco $build_dir/5_3_eco.def
 report_figures 5_3_eco 1
 append_figures 5_3_eco [list \
     "drc_markers [count_markers $build_dir/reports/5_3_eco.drc.rpt]" \

@@ -73,10 +73,9 @@ proc split_by_halves {points size} {
 }
 
 # Each tree starts from its register and gate, which are moved to the middle of the pins that they reset, so that
-# no branch runs further than half the region. The halving goes on up to one buffer beside the gate. The tree's
-# cells are sized for their loads and kept from the repair, which only adds repeaters on its longest wires. Left
-# where placement put them, near the synchronizer, the roots gave trees 46 buffers deep that missed recovery by
-# 0.78 ns at placement (run 012).
+# no branch runs further than half the region. The halving goes on up to one buffer beside the gate. Left where
+# placement put them, near the synchronizer, the roots gave trees 46 buffers deep that missed recovery by 0.78 ns
+# at placement (run 012).
 set reset_cluster 8
 set reset_buffers {}
 foreach reset_net $reset_nets root $reset_roots {
@@ -113,4 +112,22 @@ foreach reset_net $reset_nets root $reset_roots {
     puts [format "reset tree: %s, %d pins, %d levels, root at %.0f %.0f um" $net_name $sinks $levels \
         [microns $middle_x] [microns $middle_y]]
 }
+
+# KEPT FROM REPAIR
+# The tree's cells and nets are kept from every later repair. With the cells alone kept, repair strung repeaters
+# on the upper branches for slews far inside the library's limits, 31 buffers deep in chains of 13 (run 012).
+set reset_tree_nets {}
+set pending $reset_nets
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend reset_tree_nets [$net getName]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match reset_tree* [[$iterm getInst] getName]]} {
+            lappend pending [[[$iterm getInst] getFirstOutput] getNet]
+        }
+    }
+}
 set_dont_touch $reset_buffers
+set_dont_touch [get_nets $reset_tree_nets]
+puts "reset tree: [llength $reset_buffers] buffers and [llength $reset_tree_nets] nets kept"
