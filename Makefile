@@ -73,7 +73,7 @@ $(BUILD)/sky130/tpd.v: $(BUILD)/stamps/sky130_synth
 
 # FLOORPLAN, SCAN FLOPS AND GRID
 $(BUILD)/stamps/2_1_floorplan: $(BUILD)/1_synth.v $(FLOW_COMMON) flow/tpd/floorplan.tcl flow/tpd/scan.tcl \
-		flow/tpd/pins_south.txt flow/scripts/outline.py scripts/unit_area.py FORCE
+		flow/tpd/pins_south.txt flow/scripts/outline.py FORCE
 	$(stamp)
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/2_1_floorplan

@@ -56,7 +56,6 @@ read_constraints
 # DETAILED PLACEMENT
 # Cells that the repair left alone are locked, so that only new and resized cells move.
 keep_group_to south_band {^(u_dispatch|u_packer)\.}
-join_regions {engine_0 engine_1}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
