@@ -44,6 +44,8 @@ def main():
     parser.add_argument("--margin", type=float, nargs=2, required=True, metavar=("X", "Y"),
                         help="core to die edge, um")
     parser.add_argument("--site", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="a frozen core, in place of the one that the utilization gives")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -86,6 +88,11 @@ def main():
     die_height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
     core_height = round((die_height - 2 * my) / row_height) * row_height
     core_width = round((a * (core_height + 2 * my) - 2 * mx) / site_width) * site_width
+    if args.core:
+        core_width, core_height = args.core
+        if abs(core_width / site_width - round(core_width / site_width)) > 1e-6 or \
+                abs(core_height / row_height - round(core_height / row_height)) > 1e-6:
+            sys.exit(f"outline: the core {core_width} x {core_height} is not on whole sites and rows")
     die = (core_width + 2 * mx, core_height + 2 * my)
     core = (mx, my, mx + core_width, my + core_height)
 

@@ -6,11 +6,13 @@ set block [ord::get_db_block]
 # The core holds the cells with every flop already counted as a scan flop, and the SRAMs, at 62%. The die is 3:2
 # and the core sits at least 20 um inside it, by whole site widths across and whole rows up. The SRAM columns
 # stand on the core's west and east edges, and the wires that run up past their outer ends overflowed a margin
-# of 20 um at their lowest corners, so the margin is 30 um across.
+# of 20 um at their lowest corners, so the margin is 30 um across. The outline was frozen with release 1.0's
+# RTL (die 3572.16 x 2381.40 um), and later releases keep its core whatever their cells' utilization.
 set utilization 0.62
 set core_margin {30.24 22.68}
+set frozen_core {3511.68 2336.04}
 set outline_args [list $build_dir/1_synth.v --scan-flop $scan_flop --no-scan {u_reset_sync.*} \
-    --utilization $utilization --aspect 1.5 --margin {*}$core_margin --site 0.48 3.78]
+    --utilization $utilization --aspect 1.5 --margin {*}$core_margin --site 0.48 3.78 --core {*}$frozen_core]
 foreach lef $lef_files {
     lappend outline_args --lef $lef
 }
