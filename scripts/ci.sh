@@ -28,12 +28,19 @@ step model python3 -m unittest -q model.test_model
 step cases python3 model/gen_cases.py --check
 
 # FUNCTION
-step signoff-function signoff run signoff/tpd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-function
-step group-loop bash scripts/check_loop.sh
-step access-bench make access-bench-fault
+# The function checks run beside the flow and print their steps when it is done.
+(
+  step signoff-function signoff run signoff/tpd.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-function
+  step group-loop bash scripts/check_loop.sh
+  step access-bench make access-bench-fault NUM_THREADS=2
+  step clock-gate-bench make clock-gate-bench NUM_THREADS=2
+) > "$logs/function-branch.txt" 2>&1 &
+function_branch=$!
 
 # LAYOUT
-step flow make gds NUM_THREADS=8
+step flow make gds NUM_THREADS=10
+wait $function_branch
+cat "$logs/function-branch.txt"
 
 step views make views NUM_THREADS=4
 step views-check make check-views
