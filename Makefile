@@ -1,4 +1,4 @@
-NUM_THREADS ?= 8
+NUM_THREADS ?= 12
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export NUM_THREADS PDK_ROOT FLOW_HOME

@@ -704,8 +704,10 @@ scan clock, and in capture each gate follows its enable.
 
 An enable is a register output and at most one AND gate. At the slow
 corner the gate's clock arrives before its leaf flops by the delay of the
-gated subtree, 0.6 ns or less, so the enable has 6.51 - 0.2 - 0.6 - 0.5
-(clock to output) - 0.2 (gate) - 0.15 (latch setup) = 4.9 ns for its wire.
+gated subtree. The tree builder does not clone a gate, so the 1,352 flops
+behind the transform's output gate take four levels of fanout 8 below it,
+about 1.2 ns. The enable then has 6.51 - 0.2 - 1.2 - 0.5 (clock to output)
+- 0.2 (gate) - 0.15 (latch setup) = 4.3 ns for its wire.
 At the fast corner the enable changes after its register's clock, which
 comes after the gate's clock, so hold is met by the order of the tree.
 
@@ -721,7 +723,9 @@ Extrinsic writes
 
 Pass control sets ``pass_last`` with the other pass parameters when the
 frame's last scheduled pass (the column pass of the last iteration) starts,
-and the corner turn then issues no extrinsic write. The next frame's first
+and the corner turn then masks its extrinsic write-enable registers alone.
+The write sequence, the store and the result words run as before, so
+``group_last_write`` and the pass end keep their cycles. The next frame's first
 pass reads no extrinsic SRAM and rewrites every word before the second pass
 reads it. A frame that stops early has written its last pass, since the
 stop is known only at the end of that pass. Channel SRAM writes are the
@@ -735,7 +739,26 @@ Placement regions
 Each engine's cells are held to a region: the engine's half of the core,
 west for engine 0 and east for engine 1, with the band south of its SRAM
 column and without the south band. A strip beside the column alone would
-be about 1.74 mm2 against about 2.1 mm2 of placed cells an engine. Clock
-and repair buffers join no region, so the regions meet at the middle of
-the core without a channel. The region's utilization and the wire length
-before and after are given with the layout run.
+be about 1.74 mm2 against about 2.1 mm2 of placed cells an engine. The
+members are the cells that synthesis named for the engine and the unnamed
+ones that only its logic loads or drives, as ``make unit-area`` counts
+them, so the SRAMs stand inside a region but are not members. The placer
+closes a region that holds cells to all others, so 30 um are left free on
+both sides of the centre line and round the south band for the top's cells
+and the logic that both engines share, each engine takes a tie cell of its
+own, and the cells that repair adds join the region they stand in before
+each legalization. The regions hold the placement only: they are removed
+at the end of the placement stage, since the tree builder keeps its buffers
+inside a region's group (a trial without that step had 1.8 ns of skew
+against 0.17 ns).
+
+At the floorplan each region has 2.879 mm2 of free rows, without its SRAMs,
+their halos and the channel blockages, for 1.853 and 1.862 mm2 of cells
+(64.4% and 64.7%). After placement and its repair the engines' cells take
+68.8% and 68.6% of their regions (run 019).
+
+The regions were tried on the release 1.2 RTL and are not in the release
+flow. Packed to 69% in their halves, the search stages' paths came out of
+placement 0.15 ns worse than without them, and the post-route repair ended
+at -0.096 ns on sign-off's extraction, where the same flow without regions
+meets timing (run 019). The power goal is met without them.

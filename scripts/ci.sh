@@ -38,7 +38,7 @@ step cases python3 model/gen_cases.py --check
 function_branch=$!
 
 # LAYOUT
-step flow make gds NUM_THREADS=10
+step flow make gds NUM_THREADS=12
 wait $function_branch
 cat "$logs/function-branch.txt"
 
