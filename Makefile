@@ -325,9 +325,10 @@ power-sources: $(BUILD)/6_final.odb flow/scripts/power_sources.py
 	python3 flow/scripts/power_sources.py --def $(BUILD)/6_final.def --pitch $(CHIP_STRAP_PITCH) \
 		--first-vdd $(CHIP_STRAP_FIRST_VDD) --toml signoff/tpd.toml
 
-# runs/layout.png is this target's output, drawn from the final DEF at 5 um a pixel.
+# The release's layout picture (runs/layout-1.2.png) is this target's output, drawn from the final DEF at 5 um a pixel.
+LAYOUT_PICTURE ?= runs/layout-1.2.png
 layout-picture: $(BUILD)/6_final.odb flow/tpd/image.tcl
-	BUILD_DIR=$(BUILD) IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=runs/layout.png IMAGE_RESOLUTION=5 QT_QPA_PLATFORM=offscreen \
+	BUILD_DIR=$(BUILD) IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$(LAYOUT_PICTURE) IMAGE_RESOLUTION=5 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash flow/tpd/image.tcl > $(BUILD)/logs/layout_picture.log 2>&1
 
 # SIGN-OFF

@@ -179,3 +179,12 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - n/a
      - n/a
      - 235,609
+   * - 019
+     - 5f4ce0c, 4e26581
+     - release 1.2 layouts: the RTL's measures on the old flow (277.9 mW), engine regions tried and dropped (-0.096 ns), the release layout
+     - +0.057 (flow, C)
+     - 0
+     - +0.075 (fast, flow, C)
+     - 2 gcells
+     - 0 (router)
+     - 236,898
