@@ -173,19 +173,23 @@ Own checks
      - The flow's worst setup and hold per mode and corner against a
        sign-off run's, within 10 ps. Fails on the router's own extraction
        (run 014).
-   * - ``make eco-equivalence``, ``make eco-equivalence-fault``
-     - Release 1.1's final netlist proved equal to the patched RTL, and the
-       same proof on a copy of that netlist in which
-       ``flow/scripts/plant_netlist_fault.py`` puts an inverter in place of
-       the output buffer of ``out_valid``: only a found difference passes
-       the second. The proof found it at ``out_valid`` in 37 s (run 017); the
-       difference rule fails on the unchanged netlist, which the proof
-       passes. Three other faults (release 1.0's netlist, two output
-       register bits swapped at their inputs, and the buffers of two output
-       bits swapped) ended undecided, since with free registers and no
-       reset named a swap of two registers looks like another power-up
-       state; the proof is therefore seen to decide only a fault that
-       differs in every state of the registers.
+   * - ``make equivalence``, ``make equivalence-fault``
+     - The final netlist proved equal to the RTL, both designs started from
+       the reset (``rst_n`` low for three clock ticks, ``test_mode`` and
+       ``scan_en`` low), and the same proof on two copies of that netlist
+       made by ``flow/scripts/plant_netlist_fault.py``: one with an
+       inverter in place of the output buffer of ``out_valid``, one with the
+       D inputs of the ``in_ready`` and ``out_valid`` registers swapped.
+       Only a found difference passes each of the two; the difference rule
+       fails on the unchanged netlist, which the proof passes. In a trial
+       on release 1.1's layout the proof took 78 s, and on a layout of the
+       same function it took 59 s and found the inverter in 51 s and the
+       swap in 46 s; release 1.2's figures are in run 020. A swap of two
+       ``out_data`` registers still ends undecided (504 s), since it shows
+       only once a frame has been decoded, deeper than the checker's search
+       reaches. Release 1.1 ran the first two as ``make eco-equivalence``
+       and ``make eco-equivalence-fault`` (run 017), where without the
+       reset named the swaps ended undecided.
 
 Each was seen to fail on a bad input.
 
