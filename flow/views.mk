@@ -36,9 +36,9 @@ $(VIEWS_DIR)/tpd.gds: $(BUILD)/6_final.gds
 	cp $< $@
 
 # PARASITICS
-# The flow's nominal extraction, scaled to each corner's capacitance: the slow corner's file is the maximum RC, the
-# fast corner's the minimum.
-$(VIEWS_DIR)/tpd_%.spef: $(VIEWS_COMMON) flow/tpd/views_spef.tcl flow/scripts/scale_spef.py
+# The final stage's nominal extraction by OpenROAD's extractor, as sign-off extracts, scaled to each corner's
+# capacitance: the slow corner's file is the maximum RC, the fast corner's the minimum.
+$(VIEWS_DIR)/tpd_%.spef: $(VIEWS_COMMON) $(BUILD)/6_final.open.spef flow/tpd/views_spef.tcl flow/scripts/scale_spef.py
 	$(call view_session,VIEWS_CORNER=$* VIEWS_OUTPUT=$@ tclsh flow/tpd/views_spef.tcl,spef_$*)
 
 # ABSTRACT AND NETLISTS
