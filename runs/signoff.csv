@@ -1,18 +1,18 @@
 name,figure,value
 tpd,bench_frame_cycles,563
-tpd,cell_area_um2,4.28981e+06
+tpd,cell_area_um2,4.33188e+06
 tpd,core_area_um2,8.20342e+06
 tpd,die_area_um2,8.50674e+06
-tpd,excepted_endpoints,3060
+tpd,excepted_endpoints,3176
 tpd,exceptions,8
-tpd,hold_slack_ns,0.079231
+tpd,hold_slack_ns,0.074731
 tpd,max_delays_ns,13
 tpd,period_ns,6.51
-tpd,power_mw,376.197
-tpd,setup_slack_ns,0.05482
-tpd,synth_cells,175016
-tpd,timed_endpoints,157226
-tpd,wire_length_um,1.70237e+07
+tpd,power_mw,279.9
+tpd,setup_slack_ns,0.056999
+tpd,synth_cells,175671
+tpd,timed_endpoints,157618
+tpd,wire_length_um,1.66757e+07
 tpd-eco,bench_frame_cycles,563
 tpd-eco,cell_area_um2,4.29659e+06
 tpd-eco,core_area_um2,8.20342e+06
