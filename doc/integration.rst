@@ -10,14 +10,48 @@ TopMetal2 is left to the chip.
 
 ``make views`` builds the views into ``build/tpd/views/``: the GDS, a LEF
 abstract, Liberty timing models at the slow and the fast corner, the final
-netlist, the SPEF and the SDC. The LEF abstract and both Liberty models are
-also committed under ``views/``.
+netlist, the SPEF and the SDC. The LEF abstract and both Liberty models of
+each release are also committed under ``views/`` (release 1.2's in
+``views/1.2``).
 
 The figures below are those of the release layout, built by the flow of
 commit 60920bf. Each names its source: "sign-off, run 013" for the sign-off
 command on that layout, "flow, run 012" for the flow's reports of it, and
 "run 010" for the few that were measured on the layout before the reset
 trees changed and were not measured again.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of release 1.1's function that draws less
+power: 279.9 mW on the testbench workload at the typical corner against
+release 1.1's 376.7 mW (sign-off, run 020). For the chip:
+
+- The ports, the pins with their shapes, places and order, the outline and
+  the supply straps are release 1.1's. ``make check-views`` compares the
+  abstract in ``views/1.2`` with release 1.1's and finds the outline and
+  every pin's name, direction, layer, shape and place equal.
+- Port timing keeps its budgets in every mode and corner. The worst setup
+  at slow is +0.0570 ns and the worst hold at fast +0.0747 ns, and the
+  port register skew is 0.185 ns at slow (sign-off, run 020). The timing models
+  in ``views/1.2`` are written from release 1.2's layout.
+- The clock tree is new and deeper behind the stage gates. Its insertion
+  delay at slow is 2.988 ns to the latest register (release 1.1: 2.709 ns),
+  the SRAM clock pins lead the registers by 0.684 ns, and the skew at the
+  registers is 0.314 ns (flow, run 019). The chip's clock budget must allow
+  for the longer insertion.
+- The 38,172 scan flops stand in 16 chains of 2,385 or 2,386 flops, which
+  ``tools/scan_shift.sh`` flushes on the final netlist (run 019). A load
+  takes 2,386 shift cycles, 95.4 us at 25 MHz. The chains are new, so the
+  chip's scan patterns must be generated again from the release 1.2
+  netlist. Every clock gate passes the scan clock while ``scan_en`` is
+  high.
+- The chip's TopMetal2 straps must cross the block at the pitch below
+  (Power), which is now the chip's requirement. With only those crossings
+  as feed points the static drop is 0.173% on ``VDD`` and 0.201% on
+  ``VSS`` (sign-off, run 020).
+- The block uses the same cells and kit as before. Its leakage is 0.06 mW
+  at the typical corner.
 
 Release 1.1
 -----------
