@@ -187,4 +187,13 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - +0.075 (fast, flow, C)
      - 2 gcells
      - 0 (router)
-     - 236,898
+     - 238,638
+   * - 020
+     - e999a4e
+     - release 1.2: figures recorded (279.9 mW), CI from a clean clone, whole sign-off with the release bars
+     - +0.057 (sign-off)
+     - 0
+     - +0.075 (fast, sign-off)
+     - 2 gcells (run 019)
+     - 0 (router)
+     - 238,638

@@ -11,131 +11,131 @@ Hadamard transform with seven two-port 256 x 32 SRAMs, take alternate
 frames. The design was first built on sky130, which is kept as a synthesized
 reference.
 
-The sources carry release 1.1's function: release 1.0 (commit 778eb9a)
-with the number of packets that the parser dropped in bits 31:25 of each
-status word. Release 1.1 (commit 6637e36) was made as a functional ECO on
-release 1.0's routed database from a patch set; that patch set is now
-folded into `rtl/`, `model/`, `tb/` and `tests/cases/`, and the ECO's
-configuration and make targets are gone from the head (the ECO stage's
-scripts stay under `flow/eco/` for the next ECO). The testbench and its case
-files are those of release 1.1 exactly. Work on release 1.2, a new layout
-of the same function with less power, is under way on this head.
-
-Releases 1.0 and 1.1 stay buildable from their commits: `make signoff` at
-778eb9a rebuilds release 1.0, and at 6637e36 release 1.1, whose final DEFs
-have the checksums of their release runs (run 015: `cb0f6e0c`, run 017:
-`6a22e7c3`). Their sign-off stands on runs 015 and 017. Beside the head's
-lock, their sign-off's lock check fails, since their root testbench is
-release 1.0's and the locked one is release 1.1's. The chip is handed GDS, a
-LEF abstract, Liberty timing models at the slow and fast corners, netlists,
+This is release 1.2 of the block: release 1.1's function, ports, pins and
+outline in a new layout that draws 279.9 mW on the testbench workload
+against release 1.1's 376.7 mW (25.7% less). Four clock gates in each
+engine load the transform's output register, both search stages and the
+soft output stage only with a valid vector, so the logic between them holds
+still, and the frame's last pass writes no extrinsic values that nothing
+reads. The sources carry release 1.1's function directly: its patch set is
+folded into `rtl/`, `model/`, `tb/` and `tests/cases/`, and the testbench
+and case files are release 1.1's exactly. The chip is handed GDS, a LEF
+abstract, Liberty timing models at the slow and fast corners, netlists,
 SPEF and SDC, all written by `make views` from the routed database; the
 abstracts and timing models of each release are committed under
 [views/](views/README.rst), and [doc/integration.rst](doc/integration.rst)
-gives what the chip needs to know.
+gives what the chip needs to know, with what changed in release 1.2.
 
-![placed block](runs/placed.png)
+Releases 1.0 (commit 778eb9a) and 1.1 (commit 6637e36) stay buildable from
+their commits: `make signoff` there rebuilds each layout, whose final DEF
+has the checksum of its release run (run 015: `cb0f6e0c`, run 017:
+`6a22e7c3`; both rebuilt so in run 018), and their sign-off stands on runs
+015 and 017. Beside the head's lock their sign-off's lock check fails,
+since their root testbench is release 1.0's and the locked one is release
+1.1's.
 
-The placed block (run 012, `make placed-picture`): engine 0 in blue with its
-seven SRAMs on the west edge, engine 1 in orange with its seven on the east
-edge, the dispatcher, parser and packer in the south band in green, and the
-stream pins in red at the middle of the south edge.
+![layout of release 1.2](runs/layout-1.2.png)
+
+Release 1.2's routed block (run 019, `make layout-picture`), with engine 0's
+seven SRAMs on the west edge, engine 1's on the east edge, and the
+dispatcher, parser and packer in the band at the middle of the south edge,
+under the stream pins.
 
 ## Targets and results
 
-Release 1.1 is commit 6637e36 (its ECO patches as of 7b5010a), and its
-figures come from run 017, the ECO's whole sign-off with the release bars,
-where it gives one; the ECO's own figures come from its frozen check, and
-figures marked (flow) from the flow's own reports of the same layout on
-OpenROAD's extraction. Release 1.0's figures (commit 778eb9a, run 015) are
-in run 015's record. The head has since folded the patches into the sources;
-its own layout is not yet signed off.
+Release 1.2's figures come from run 020 at commit e999a4e: the record run
+on the release layout and the whole sign-off with the release bars in a
+clean clone, where they give one; figures marked (flow) come from the
+flow's own reports of the same layout on OpenROAD's extraction. Release
+1.1's figures (commit 6637e36) are in run 017's record and release 1.0's
+(commit 778eb9a) in run 015's.
 
 | Target (slow corner, 1.08 V, 125 C; hold also at fast) | Limit | Result |
 |---|---|---|
-| Core clock, setup with 5% OCV and 0.2 ns uncertainty | 6.51 ns, WNS >= 0 | +0.053 ns (run 017) |
-| Hold with 50 ps uncertainty, slow / fast | >= 0 | +0.262 / +0.079 ns (run 017) |
-| Input / output delay, port register skew | 2.6 / 3.3 ns from the mean clock arrival | met; port register skew 0.109 ns at slow (sdc, clocks and slack checks, run 017) |
-| Insertion delay | 3.0 ns or less | 2.709 ns latest (flow, clock check of run 017) |
-| SRAM clock lead over the flops | 0.5 ns or more (design review R5) | 0.637 ns (flow, clock check of run 017) |
-| Die area (frozen outline) | 8,506,742 um2 or less | unchanged from release 1.0, 8,506,741.8 um2 (frozen check and placement, run 017) |
-| ECO: cells added, removed, resized, moved | 400, 30, 0, 0 or less (plan) | 379, 21, 0, 0 (frozen check, run 017) |
-| ECO: nets rerouted | 1,000 or less (plan) | 934 (frozen check, run 017) |
-| ECO: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | passed (frozen check, run 017) |
-| Equivalence with the patched RTL | proved | sign-off's equiv and rtl passed, the own proof in under a minute, and it finds a planted fault (run 017) |
-| Power, testbench workload, typical corner | none | 376.7 mW (run 017; release 1.0: 376.2 mW, run 015) |
-| Static IR drop per rail | 3% or less | 0.259% / 0.241% fed at the chip's TopMetal2 crossings (run 018) |
-| Group loop, first read to last extrinsic write | 40 cycles or less | unchanged RTL of the engines' datapath; check of the patched copy in run 017 (26 and 40) |
-| Frame interval, four iterations, early stop off | 675 cycles or less | 563 cycles (bench, run 017) |
-| Synthesized cells | 230,000 (locked ceiling) | 174,937, of which 38,172 registers and 14 SRAMs (size check of the patched synthesis, run 017; release 1.0's: 175,016, run 015) |
-| Router violations, antennas, DRC, LVS | 0 | 0, 0, 0, 0 (routing, antenna, drc, lvs, run 017) |
-| Mutants caught, all / control | 85% / 70% | 100% / 80% (run 017) |
-| Line and branch coverage | 90% | passed (run 017) |
+| Power, testbench workload, typical corner | 339 mW or less (goal: 10% below release 1.1's 376.7 mW) | 279.9 mW, 25.7% below (power check and goal, run 020) |
+| Core clock, setup with 5% OCV and 0.2 ns uncertainty | 6.51 ns, WNS >= 0 | +0.057 ns (run 020) |
+| Hold with 50 ps uncertainty, slow / fast | >= 0 | +0.247 / +0.075 ns (run 020) |
+| Input / output delay, port register skew | 2.6 / 3.3 ns from the mean clock arrival | met; port register skew 0.185 ns at slow (sdc, clocks and slack checks, run 020) |
+| Insertion delay | 3.0 ns or less | 2.988 ns latest (flow, run 019) |
+| SRAM clock lead over the flops | 0.5 ns or more (design review R5) | 0.684 ns (flow, run 019) |
+| Die area, outline and pins | 8,506,742 um2 or less; release 1.1's outline and pins | 8,506,741.8 um2; abstract equal to release 1.1's in outline and every pin (placement check and view check, run 020) |
+| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 3% or less | 0.173% / 0.201% (run 020) |
+| Group loop, first read to last extrinsic write | 40 cycles or less | 26 and 40 (run 020) |
+| Frame interval, four iterations, early stop off | 675 cycles or less | 563 cycles (bench, run 020) |
+| Synthesized cells | 230,000 (locked ceiling) | 175,671, of which 38,174 registers, 379 clock gates and 14 SRAMs (size check, run 020) |
+| Router violations, antennas, DRC, LVS | 0 | not yet run on release 1.2 (release run, run 020) |
+| Kit's extra DRC rules | no marker | running on release 1.2's layout |
+| Mutants caught, all / control | 85% / 70% | 100% / 80% on the RTL (run 019) |
+| Line and branch coverage | 90% | passed in CI (run 020's commit) |
 
 ## Status
 
-Release 1.1 (commit 6637e36) is **signed off**: the ECO's whole sign-off
-with the release bars gave `SIGNOFF PASS tpd-eco: 33 passed; not
-applicable: levels`, its frozen check and all seven goals among them, and
-every own check on the ECO layout passed (`make signoff` at 6637e36, run 017).
-`signoff/pending` lists what stays open.
+Release 1.2 (commit e999a4e) has its figures recorded (run 020: bench,
+size, placement, power, slack, exceptions, constrained, clocks, sdc, ir and
+routing all passed, with 279.9 mW against the goal of 339 mW), and
+`.ci/run` passed from a clean clone of it with an empty HOME, 18 of 18 steps
+in 25 min 12 s, the layout and its views rebuilt equal. Its whole sign-off
+with the release bars is running in a clean clone; until it ends the
+release is not signed off. Release 1.1 (commit 6637e36) stays signed off
+(`SIGNOFF PASS tpd-eco: 33 passed`, run 017), and release 1.0 (commit
+778eb9a) too (`SIGNOFF PASS tpd: 32 passed`, run 015).
 
-Release 1.0 (commit 778eb9a) stays **signed off** (`SIGNOFF PASS tpd: 32
-passed`, run 015); `make signoff` at 778eb9a rebuilds it.
+Closed in release 1.2:
+
+- The sources carry release 1.1's function with the locked testbench and
+  cases (fold commit d8a14d8); releases 1.0 and 1.1 rebuild from their
+  commits to their released DEF checksums (run 018).
+- Run 018 breaks release 1.1's power down by unit, kind and register bank;
+  the plan's Release 1.2 power section takes its measures from it, and its
+  review came before the RTL change (`doc/design_review.rst`, Release 1.2
+  power review).
+- Stage clock gates with the next valid as their only load enable, held
+  operands, and no extrinsic write in a frame's last pass: 279.9 mW against
+  376.7 mW (run 020). The clock gate testbench covers every new gate and
+  the access testbench every SRAM write port, each with a planted fault in
+  sign-off's faults check; sign-off's mutants on the new RTL caught 30 of
+  30 and 16 of 20 control mutants, the same four survivors as before,
+  answered in `doc/verification.rst`.
+- The post-route repair times on the extraction that sign-off reads; the
+  flow's final slacks agree with sign-off's within 1 ps (run 020).
+- The reset trees keep their built buffers through every repair: depth 4
+  with no repeater chain, against depth 31 and chains of 13 before, and
+  recovery at slow has 3.68 ns in hand (reset report, run 020).
+- `ENGINE_ID` is gone with its lint waiver.
+- The equivalence proof starts both designs from the reset and is required
+  to find a planted register swap beside the planted inverter.
+- Static IR drop is fed only where the chip's TopMetal2 straps cross the
+  block's TopMetal1 straps, at a pitch that the plan derives and the
+  integration notes state as the chip's requirement.
+- The view check compares release 1.2's abstract with release 1.1's.
+
+Open and known limits (`signoff/pending`):
+
+- Engine placement regions were tried and are not in the release flow: they
+  cost the search stages 0.15 ns at placement, ended 0.096 ns short of
+  setup after repair, and drew 2.8 mW more (run 019).
+- Repair still strings 20 repeaters on the synchronizer's net to the three
+  reset registers (depth 9, a chain of 7); the reset trees themselves are
+  clean (reset report, run 020).
+- A swap of two `out_data` registers still ends undecided in the
+  equivalence proof (504 s), since it shows only after a decoded frame.
+- The chains are new (16 of 2,385 or 2,386 flops), so the chip's scan
+  patterns must be generated again, and the clock insertion is 0.28 ns
+  longer than release 1.1's.
+- The sign-off command's count of control mutants is 16 of 20, with the
+  same four survivors as releases 1.0 and 1.1, answered by the own
+  testbenches and a proof (`doc/verification.rst`).
+- The block synthesizes to about 176,000 cells, above the 150,000 known to
+  fit the sign-off machine at 130 nm (design review R6): the sign-off
+  command runs with `-j 2`.
+- The sky130 reference figures are estimates, because the sky130 SRAM has
+  a typical view only.
 
 RTL freeze: commit cdce043, and the outline with it: die 3572.16 x 2381.40
 um, core 3511.68 x 2336.04 um, stream pins on the south edge in the order
-of `flow/tpd/pins_south.txt`. Release 1.1 changed the RTL only through a
-patch set, now folded into the sources, for the reason given in the interface
-specification's Dropped-packet count.
-
-Closed in release 1.1:
-
-- The specification, the reference model and the testbench give the
-  dropped-packet count, and the twelve runs check it on every status word
-  and cover every kind of drop, saturation, a drop on the first beat after
-  reset, drops with both engines busy and with the output held
-  (`doc/verification.rst`).
-- The plan's ECO method and estimate were reviewed before the RTL was
-  patched (`doc/design_review.rst`, Release 1.1 review).
-- The ECO stage (`make eco` at 6637e36) on release 1.0's `6_final.odb` adds 379 cells,
-  removes 21, moves none, keeps ports, pins, outline, placement and clock
-  tree but for the listed cells, and meets timing as release 1.0 does
-  (runs 016 and 017). Its whole sign-off with the release bars passed
-  (run 017). Its final netlist is proved equal to the patched RTL, also as
-  a CI step, and the same proof finds an inverter planted in place of the
-  buffer of `out_valid` (`make eco-equivalence-fault` at d472520, now `make equivalence-fault`, 37 s in run 017,
-  also in CI).
-
-Open and known limits:
-
-- The ECO's equivalence proof ended undecided, not failed, on three bad
-  inputs that only swap or drop registers (release 1.0's netlist, two
-  output register bits, two output buffers): with registers free and no
-  reset named it decides only a fault that differs in every register
-  state (runs 016 and 017).
-- The kit's extra DRC rules and the density rules were not run on release
-  1.1's layout (sign-off leaves them out of a release of over 10,000
-  cells); on release 1.0's they ran after its release run with no marker
-  (run 015).
-- The new flops went into the chains of their clock leaves, so chains 10
-  to 15 grew by 2 to 20 flops (longest 2,401, 0.8% over the mean), and the
-  chip's scan patterns must be generated again.
-- Release 1.0's open items stay open for both releases: the post-route
-  repair times on the router's extraction (23.5 ps pessimistic at slow,
-  run 014), the repair's repeaters on the engines' reset trees (depth 31,
-  chains of 13, unchanged in release 1.1), and `ENGINE_ID` unused behind a
-  lint waiver.
-- The sign-off command's count of control mutants is 16 of 20 on both
-  releases, with the same four survivors, answered by the own testbenches
-  and a proof (`doc/verification.rst`).
-- The block synthesizes to about 175,000 cells, above the 150,000 known to
-  fit the sign-off machine at 130 nm (design review R6): the sign-off
-  command runs with `-j 2`.
-- IR drop is fed only where the chip's TopMetal2 straps cross the block's
-  TopMetal1 straps, at the pitch that the integration notes require; the
-  chip's grid above them adds its drop.
-- The sky130 reference figures are estimates, because the sky130 SRAM has
-  a typical view only.
+of `flow/tpd/pins_south.txt`. Release 1.1 added the dropped-packet count
+(interface specification, Dropped-packet count) and release 1.2 the power
+measures of the plan's Release 1.2 power section.
 
 ## Building and testing
 
@@ -148,15 +148,18 @@ installed kits (IHP SG13G2, and sky130 for the reference synthesis).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing test: model self-checks and case files, sign-off of function (lock, design, bench, coverage, mutants), the group loop, the flow at full size to the GDS, the views with their check and sign-off's rebuilt check, the stage check against `signoff/pending`, the floorplan check, early sign-off on the placed design, equivalence of the final netlist with the RTL, the same proof on a planted fault, and scan shift through every chain |
+| `make ci` | the landing test: model self-checks and case files, sign-off of function (lock, design, bench, coverage, mutants), the group loop, the flow at full size to the GDS, the views with their check and sign-off's rebuilt check, the stage check against `signoff/pending`, the floorplan check, early sign-off on the placed design, equivalence of the final netlist with the RTL, the same proof on a planted inverter and a planted register swap, the clock gate and access testbenches, and scan shift through every chain |
 | `make gds` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, post-route repair, fill and GDS into `build/tpd/` |
 | `make signoff` | the block to its GDS and views, the sign-off command with the release bars, and the project's own checks (outside CI) |
 | `make equivalence-fault` | the proof of the final netlist seen failing on a planted inverter and on two swapped output registers |
-| `make views` | the hand-off views into `build/tpd/views/`; `make views-commit` copies the abstract and the timing models into `views/` |
+| `make views` | the hand-off views into `build/tpd/views/`; `make views-commit` copies the abstract and the timing models into `views/1.2/` |
 | `make check-views` | the views against each other and the DEF, and the abstract against release 1.1's (`check-views-fault` shows both failing on a moved and a removed pin) |
 | `make power-sources` | sign-off's supply feed points at the crossings with the chip's TopMetal2 straps, written into `signoff/tpd.toml` |
 | `make timing-report`, `make reset-report` | the final block in each mode at each corner, timed as sign-off does, and its reset trees |
-| `make clock-gate-bench` | each engine's gated clock stops while idle and runs while it decodes |
+| `make clock-gate-bench` | each engine's gated clock stops while idle and runs while it decodes, each stage gate passes exactly the edges that load its bank, and every gate opens in scan shift |
+| `make access-bench-fault` | SRAM reads, writes and store loads against the pass schedule, and the testbench seen failing on each planted fault |
+| `make layout-picture`, `make placed-picture` | the routed block's picture (`runs/layout-1.2.png`) and the placed block by unit (`runs/placed.png`) |
+| `python3 scripts/power_breakdown.py --run DIR` | power by unit, kind and register bank from a sign-off run folder with the power check |
 | `bash scripts/run_bench.sh` | the twelve testbench runs in Verilator |
 | `bash scripts/check_loop.sh` | the group loop of every code pair in both passes, against 40 cycles |
 | `python3 model/gen_cases.py` | regenerates the testbench cases from the reference model |
