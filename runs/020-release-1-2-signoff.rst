@@ -16,8 +16,19 @@ the same layout (``307e20ff`` again) and equal views.
       cell_area_um2=4.3319e+06 wire_length_um=1.6676e+07 power_mw=279.9 period_ns=6.51 setup_slack_ns=0.056999
       hold_slack_ns=0.074731 timed_endpoints=1.5762e+05 exceptions=8 excepted_endpoints=3176 max_delays_ns=13
 
-2. ``make signoff`` in a clean clone of e999a4e, not yet ended when this
-   record was first written.
+2. ``make signoff`` in a clean clone of e999a4e, from 00:44 UTC. The flow
+   stages were up to date by content (the clone had rebuilt the layout to
+   ``307e20ff`` and the views equal to the committed ones), so it went
+   straight to ``signoff run signoff/tpd.toml --release -j 2``. At 6,754 s
+   (02:37 UTC) these groups had passed, with no failure: rebuilt, lock,
+   design, size, structure, grid, antenna, equiv (1,546 s), lvs, crossings,
+   drc (4,636 s; the kit's extra rules left out, as for any release of over
+   10,000 cells), macros, bench, placement, rtl, power, coverage,
+   electrical, parasitics, corners, slack, ir, exceptions, constrained,
+   clocks and sdc; gatesim, routing, mutants, goals, faults and record were
+   still running or waiting, and so were the own checks that follow the
+   sign-off. This commit lands before that run ends, so release 1.2 is not
+   yet signed off here.
 3. ``.ci/run`` in another clean clone of e999a4e with an empty HOME: 18 of
    18 steps passed in 1,512 s, the flow in 1,047 s beside the function
    checks (720 s), and sign-off's rebuilt check found the committed views
@@ -110,3 +121,13 @@ of the engine gates and drive the stage flops through subtrees of their
 own: insertion at slow rose by 0.28 ns to 2.988 ns (flow), inside the
 plan's 3.0 ns, and the skew between the port registers by 0.08 ns. Both
 keep the port budgets, which sign-off's clocks and slack checks hold.
+
+Extra DRC rules
+---------------
+
+``signoff run signoff/tpd_extra_rules.toml --only drc`` on the release
+layout first ran beside the record run, the clean clone's build and CI,
+and its extra-rules session was stopped by the kernel for lack of memory
+(12 GB, at 00:51 UTC) after the front and back decks had passed. A second
+start at 01:20 UTC, alone beside the release run, had not ended when this
+record was written; release 1.0's took 2 h 35 min (run 015).
