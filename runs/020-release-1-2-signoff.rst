@@ -19,16 +19,30 @@ the same layout (``307e20ff`` again) and equal views.
 2. ``make signoff`` in a clean clone of e999a4e, from 00:44 UTC. The flow
    stages were up to date by content (the clone had rebuilt the layout to
    ``307e20ff`` and the views equal to the committed ones), so it went
-   straight to ``signoff run signoff/tpd.toml --release -j 2``. At 6,754 s
-   (02:37 UTC) these groups had passed, with no failure: rebuilt, lock,
-   design, size, structure, grid, antenna, equiv (1,546 s), lvs, crossings,
-   drc (4,636 s; the kit's extra rules left out, as for any release of over
-   10,000 cells), macros, bench, placement, rtl, power, coverage,
-   electrical, parasitics, corners, slack, ir, exceptions, constrained,
-   clocks and sdc; gatesim, routing, mutants, goals, faults and record were
-   still running or waiting, and so were the own checks that follow the
-   sign-off. This commit lands before that run ends, so release 1.2 is not
-   yet signed off here.
+   straight to ``signoff run signoff/tpd.toml --release -j 2``, which ended
+   after 8,847 s:
+
+   .. code-block:: text
+
+      PASS  drc          3 of 3 items passed, 4636 s
+      PASS  power        3 of 3 items passed, 5038 s
+      PASS  gatesim      24 of 24 items passed, 7834 s
+      PASS  mutants      2 of 2 items passed, 8833 s
+      PASS  goals        3 of 3 items passed, 0 s
+      PASS  faults       5 of 5 items passed, 14 s
+      PASS  record       16 of 16 items passed, 0 s
+      SIGNOFF PASS tpd: 32 passed; not applicable: frozen, levels
+
+   The goals include power at most 339 mW. The mutants' survivors are
+   release 1.1's four (92, 101, 104, 106). Every own check then passed
+   (``make signoff: every step passed``, 03:22 UTC): the view check and its
+   faults, the proof from the reset (39 s) and the same proof finding the
+   planted inverter (43 s) and the planted swap (48 s), the group loop (26
+   and 40 cycles against 40), ``XPROP PASS after 1358 cycles``, the clock
+   gate testbench in both cases, the access testbench's three faults, the
+   floorplan, stage and clock checks, the flow against sign-off
+   (``compare_signoff: 0 figures more than 10 ps apart``), ``SCAN SHIFT
+   PASS: 16 chains, 2450 shift cycles`` and both port checks.
 3. ``.ci/run`` in another clean clone of e999a4e with an empty HOME: 18 of
    18 steps passed in 1,512 s, the flow in 1,047 s beside the function
    checks (720 s), and sign-off's rebuilt check found the committed views

@@ -60,28 +60,24 @@ flow's own reports of the same layout on OpenROAD's extraction. Release
 | SRAM clock lead over the flops | 0.5 ns or more (design review R5) | 0.684 ns (flow, run 019) |
 | Die area, outline and pins | 8,506,742 um2 or less; release 1.1's outline and pins | 8,506,741.8 um2; abstract equal to release 1.1's in outline and every pin (placement check, and the view check in CI, run 020) |
 | Static IR drop per rail, fed at the chip's TopMetal2 crossings | 3% or less | 0.173% / 0.201% (run 020) |
-| Group loop, first read to last extrinsic write | 40 cycles or less | passed in CI at e999a4e (run 020) |
+| Group loop, first read to last extrinsic write | 40 cycles or less | 26 and 40 (run 020) |
 | Frame interval, four iterations, early stop off | 675 cycles or less | 563 cycles (bench, run 020) |
 | Synthesized cells | 230,000 (locked ceiling) | 175,671, of which 38,174 registers, 379 clock gates and 14 SRAMs (size check, run 020) |
 | Router violations, antennas, DRC, LVS | 0 | 0 (record run's routing check; antenna, drc and lvs of the release run, run 020) |
 | Kit's extra DRC rules | no marker | not yet ended on release 1.2's layout (run 020) |
-| Mutants caught, all / control | 85% / 70% | 100% / 80% on the RTL (run 019); release run's still running |
+| Mutants caught, all / control | 85% / 70% | 100% / 80% (run 020) |
 | Line and branch coverage | 90% | passed (release run, run 020) |
 
 ## Status
 
-Release 1.2 (commit e999a4e) has its figures recorded (run 020: bench,
-size, placement, power, slack, exceptions, constrained, clocks, sdc, ir and
-routing all passed, with 279.9 mW against the goal of 339 mW), and
-`.ci/run` passed from a clean clone of it with an empty HOME, 18 of 18 steps
-in 25 min 12 s, the layout and its views rebuilt equal. Its whole sign-off
-with the release bars (`make signoff` in a clean clone) had passed 26
-groups, DRC, LVS, equivalence, power, IR, slack and coverage among them,
-with no failure, when this commit landed; gatesim, routing, mutants, goals,
-faults, record and the own checks after them had not ended, so release 1.2
-is **not yet signed off** (run 020, `signoff/pending`). Release 1.1 (commit
-6637e36) stays signed off (`SIGNOFF PASS tpd-eco: 33 passed`, run 017), and
-release 1.0 (commit 778eb9a) too (`SIGNOFF PASS tpd: 32 passed`, run 015).
+Release 1.2 (commit e999a4e) is **signed off**: `make signoff` in a clean
+clone gave `SIGNOFF PASS tpd: 32 passed; not applicable: frozen, levels`
+with the release bars and the power goal (279.9 mW against 339), and every
+own check passed (run 020). Its figures were recorded in a run of their
+own, and `.ci/run` passed from a clean clone with an empty HOME, 18 of 18
+steps in 25 min 12 s. Release 1.1 (commit 6637e36) stays signed off
+(`SIGNOFF PASS tpd-eco: 33 passed`, run 017), and release 1.0 (commit
+778eb9a) too (`SIGNOFF PASS tpd: 32 passed`, run 015).
 
 Closed in release 1.2:
 
@@ -114,10 +110,9 @@ Closed in release 1.2:
 
 Open and known limits (`signoff/pending`):
 
-- Release 1.2's whole sign-off with the release bars had not ended when
-  this commit landed (above), and the kit's extra DRC rules on its layout
-  had not either: their first run was stopped for lack of memory beside
-  CI, and the second was still running (run 020).
+- The kit's extra DRC rules on release 1.2's layout had not ended: their
+  first run was stopped for lack of memory beside CI, and the second was
+  still running when this commit landed (run 020).
 - Engine placement regions were tried and are not in the release flow: they
   cost the search stages 0.15 ns at placement, ended 0.096 ns short of
   setup after repair, and drew 2.8 mW more (run 019).
