@@ -75,7 +75,8 @@ clone gave `SIGNOFF PASS tpd: 32 passed; not applicable: frozen, levels`
 with the release bars and the power goal (279.9 mW against 339), and every
 own check passed (run 020). Its figures were recorded in a run of their
 own, and `.ci/run` passed from a clean clone with an empty HOME, 18 of 18
-steps in 25 min 12 s. Release 1.1 (commit 6637e36) stays signed off
+steps in 25 min 12 s. Later commits change documents, run records and
+`signoff/pending` only. Release 1.1 (commit 6637e36) stays signed off
 (`SIGNOFF PASS tpd-eco: 33 passed`, run 017), and release 1.0 (commit
 778eb9a) too (`SIGNOFF PASS tpd: 32 passed`, run 015).
 
@@ -120,7 +121,8 @@ Open and known limits (`signoff/pending`):
   reset registers (depth 9, a chain of 7); the reset trees themselves are
   clean (reset report, run 020).
 - A swap of two `out_data` registers still ends undecided in the
-  equivalence proof (504 s), since it shows only after a decoded frame.
+  equivalence proof (504 s, in a trial on release 1.1's netlist before run
+  019), since it shows only after a decoded frame.
 - The chains are new (16 of 2,385 or 2,386 flops), so the chip's scan
   patterns must be generated again, and the clock insertion is 0.28 ns
   longer than release 1.1's.
