@@ -143,5 +143,12 @@ Extra DRC rules
 layout first ran beside the record run, the clean clone's build and CI,
 and its extra-rules session was stopped by the kernel for lack of memory
 (12 GB, at 00:51 UTC) after the front and back decks had passed. A second
-start at 01:20 UTC, alone beside the release run, had not ended when this
-record was written; release 1.0's took 2 h 35 min (run 015).
+start at 01:20 UTC, beside the release run and then beside the final CI
+run, was stopped the same way after 7,855 s, again after the front and back
+decks had passed; its session had been marked first to go, so that the
+release run was spared. The extra rules have therefore not run to the end
+on release 1.2's layout; release 1.0's took 2 h 35 min alone (run 015).
+
+The final commit 207dff2, which changes only documents, run records and
+``signoff/pending`` after e999a4e, passed ``.ci/run`` from a clean clone
+with an empty HOME: 18 of 18 steps in 1,300 s.

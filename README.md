@@ -64,7 +64,7 @@ flow's own reports of the same layout on OpenROAD's extraction. Release
 | Frame interval, four iterations, early stop off | 675 cycles or less | 563 cycles (bench, run 020) |
 | Synthesized cells | 230,000 (locked ceiling) | 175,671, of which 38,174 registers, 379 clock gates and 14 SRAMs (size check, run 020) |
 | Router violations, antennas, DRC, LVS | 0 | 0 (record run's routing check; antenna, drc and lvs of the release run, run 020) |
-| Kit's extra DRC rules | no marker | not yet ended on release 1.2's layout (run 020) |
+| Kit's extra DRC rules | no marker | open: both runs stopped for lack of memory (run 020) |
 | Mutants caught, all / control | 85% / 70% | 100% / 80% (run 020) |
 | Line and branch coverage | 90% | passed (release run, run 020) |
 
@@ -76,7 +76,8 @@ with the release bars and the power goal (279.9 mW against 339), and every
 own check passed (run 020). Its figures were recorded in a run of their
 own, and `.ci/run` passed from a clean clone with an empty HOME, 18 of 18
 steps in 25 min 12 s. Later commits change documents, run records and
-`signoff/pending` only. Release 1.1 (commit 6637e36) stays signed off
+`signoff/pending` only, and `.ci/run` passed again on the last of them
+(207dff2's content, 18 of 18 in 21 min 40 s). Release 1.1 (commit 6637e36) stays signed off
 (`SIGNOFF PASS tpd-eco: 33 passed`, run 017), and release 1.0 (commit
 778eb9a) too (`SIGNOFF PASS tpd: 32 passed`, run 015).
 
@@ -111,9 +112,10 @@ Closed in release 1.2:
 
 Open and known limits (`signoff/pending`):
 
-- The kit's extra DRC rules on release 1.2's layout had not ended: their
-  first run was stopped for lack of memory beside CI, and the second was
-  still running when this commit landed (run 020).
+- The kit's extra DRC rules have not run to the end on release 1.2's
+  layout: both runs were stopped for lack of memory while other runs shared
+  the machine, after their front and back decks had passed; a run alone is
+  still to do (run 020).
 - Engine placement regions were tried and are not in the release flow: they
   cost the search stages 0.15 ns at placement, ended 0.096 ns short of
   setup after repair, and drew 2.8 mW more (run 019).
