@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 6.51,
-      "target_ns": 6.51
+      "period_ns": 5.918,
+      "target_ns": 5.918
     }
   ],
   "reset": {

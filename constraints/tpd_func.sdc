@@ -1,5 +1,5 @@
 # CORE CLOCK
-create_clock -name clk -period 6.51 [get_ports clk]
+create_clock -name clk -period 5.918 [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -36,15 +36,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # STREAM PORTS
-set_input_delay {*}$outside -max 2.6 $stream_inputs
+set_input_delay {*}$outside -max 2.37 $stream_inputs
 set_input_delay {*}$outside -min 0.0 $stream_inputs
-set_output_delay {*}$outside -max 3.3 $stream_outputs
+set_output_delay {*}$outside -max 3.0 $stream_outputs
 set_output_delay {*}$outside -min 0.0 $stream_outputs
 
 # SCAN PORTS
-set_input_delay {*}$outside -max 2.6 $scan_inputs
+set_input_delay {*}$outside -max 2.37 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
-set_output_delay {*}$outside -max 3.3 $scan_outputs
+set_output_delay {*}$outside -max 3.0 $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs
 
 # RESET

@@ -43,9 +43,9 @@ set_output_delay {*}$outside -min 0.0 $scan_outputs
 
 # STREAM PORTS
 # Same budgets as in functional mode, against the scan clock.
-set_input_delay {*}$outside -max 2.6 $stream_inputs
+set_input_delay {*}$outside -max 2.37 $stream_inputs
 set_input_delay {*}$outside -min 0.0 $stream_inputs
-set_output_delay {*}$outside -max 3.3 $stream_outputs
+set_output_delay {*}$outside -max 3.0 $stream_outputs
 set_output_delay {*}$outside -min 0.0 $stream_outputs
 
 # RESET

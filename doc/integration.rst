@@ -2,8 +2,9 @@ Integration notes for the tpd block
 ===================================
 
 We hand the turbo product-code decoder ``tpd`` to the chip as one flat
-hard block on IHP SG13G2. It runs from one clock at 153.6 MHz and holds 14
-two-port 256 x 32 SRAMs inside its outline of 3572.16 x 2381.40 um. The
+hard block on IHP SG13G2. It runs from one clock at 168.96 MHz (release
+1.3; releases 1.0 to 1.2 at 153.6 MHz) and holds 14 two-port 256 x 32
+SRAMs inside its outline of 3572.16 x 2381.40 um. The
 stream pins are on the south edge and the clock, reset and scan pins on the
 west edge. Signals use Metal1 to Metal5, the supply straps TopMetal1, and
 TopMetal2 is left to the chip.
@@ -176,7 +177,7 @@ Port              Dir    Side       Layer      x (um)             y (um)        
 ``out_eop``       out    south      Metal4     2090.88            0.36              last word of a packet
 ``out_status``    out    south      Metal4     2100.96            0.36              status packet
 ``out_ready``     in     south      Metal4     2111.04            0.36              output stream ready
-``clk``           in     west       Metal3     0.36               1215.90           core clock (153.6 MHz), scan clock in shift (25 MHz)
+``clk``           in     west       Metal3     0.36               1215.90           core clock (168.96 MHz), scan clock in shift (25 MHz)
 ``rst_n``         in     west       Metal3     0.36               668.64            asynchronous reset, active low
 ``test_mode``     in     west       Metal3     0.36               658.98            test mode (reset bypass, SRAM enables held low)
 ``scan_en``       in     west       Metal3     0.36               648.90            scan shift enable
@@ -298,28 +299,28 @@ output that changes from that edge on.
    * - Input stream
      - ``in_data``, ``in_valid``, ``in_sop``, ``in_eop``, ``in_cfg``
      - func and shift
-     - input 2.6 / 0.0
-     - 3.71 to the first register
+     - input 2.37 / 0.0
+     - 3.348 to the first register
    * - Input stream ready
      - ``in_ready``
      - func and shift
-     - output 3.3 / 0.0
-     - 3.01 from the last register
+     - output 3.0 / 0.0
+     - 2.718 from the last register
    * - Output stream
      - ``out_data``, ``out_valid``, ``out_sop``, ``out_eop``,
        ``out_status``
      - func and shift
-     - output 3.3 / 0.0
-     - 3.01 from the last register
+     - output 3.0 / 0.0
+     - 2.718 from the last register
    * - Output stream ready
      - ``out_ready``
      - func and shift
-     - input 2.6 / 0.0
-     - 3.71 to the first register
+     - input 2.37 / 0.0
+     - 3.348 to the first register
    * - Scan ports
      - ``scan_in``, ``scan_out``
      - func
-     - input 2.6 / 0.0, output 3.3 / 0.0
+     - input 2.37 / 0.0, output 3.0 / 0.0
      - as the stream ports
    * - Scan ports
      - ``scan_in``, ``scan_out``
@@ -560,7 +561,8 @@ What the chip must keep
    * - SDC
      -
      -
-     - functional (``clk``, 6.51 ns) and shift (``scan_clk``, 40 ns)
+     - functional (``clk``, 5.918 ns; 6.51 ns up to release 1.2) and shift
+       (``scan_clk``, 40 ns)
    * - LEF abstract, GDS, netlist
      -
      -

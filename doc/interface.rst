@@ -13,7 +13,7 @@ Ports
 ======================  =====  =====  ===============================================
 Port                    Dir    Width  Function
 ======================  =====  =====  ===============================================
-``clk``                 in     1      core clock, 153.6 MHz; 25 MHz during scan shift
+``clk``                 in     1      core clock, 168.96 MHz; 25 MHz during scan shift
 ``rst_n``               in     1      reset, active low
 ``test_mode``           in     1      test mode: reset bypass, SRAM enables held low
 ``scan_en``             in     1      scan shift enable

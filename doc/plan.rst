@@ -5,7 +5,9 @@ Coatimundi-TPD is the turbo product-code decoder of the satellite telemetry
 modem. It decodes frames of 64 x 64 soft values whose rows and columns are
 first-order Reed-Muller codes, with up to four iterations of max-log soft
 decoding. The block is ported from sky130 to IHP SG13G2 and closed as one
-flat block, ``tpd``, at 153.6 MHz (6.51 ns) with 14 two-port 256 x 32 SRAMs.
+flat block, ``tpd``, at 168.96 MHz (5.918 ns) with 14 two-port 256 x 32 SRAMs.
+Releases 1.0 to 1.2 are the 153.6 MHz (6.51 ns) grade; release 1.3 is the
+168.96 MHz grade, a quarter of a 675.84 MS/s ADC clock (Speed grade).
 The ports, packet formats and decoding arithmetic are in the interface
 specification. This note gives the architecture, the clocking, the
 floorplan and the budgets behind them.
@@ -181,7 +183,8 @@ output.
 Clocks and reset
 ----------------
 
-There is one clock, ``clk``, at 6.51 ns in functional mode. In scan shift the
+There is one clock, ``clk``, at 5.918 ns in functional mode (6.51 ns up to
+release 1.2). In scan shift the
 tester drives the same pin at 25 MHz, and the constraints name that clock
 ``scan_clk`` (40 ns). There is no clock mux in the tree. The root buffer
 ``tpd_clock_buffer`` drives the whole tree.
@@ -464,15 +467,18 @@ Budgets
    * - Item
      - Derivation
    * - Port inputs
-     - 6.51 - 2.6 - 0.2 = 3.71 ns from an input pin to its first register,
-       which sits next to the pin.
+     - 5.918 - 2.37 - 0.2 = 3.348 ns from an input pin to its first
+       register, which sits next to the pin (6.51 - 2.6 - 0.2 = 3.71 ns up
+       to release 1.2).
    * - Port outputs
-     - 6.51 - 3.3 - 0.2 = 3.01 ns from the last register to an output pin.
+     - 5.918 - 3.0 - 0.2 = 2.718 ns from the last register to an output pin
+       (6.51 - 3.3 - 0.2 = 3.01 ns up to release 1.2).
    * - SRAM read path
      - The macro's clock-to-output is 5.25 to 5.39 ns at the slow corner.
-       6.51 - 0.2 - 5.39 x 1.05 = 0.65 ns remain for wire, skew and the scan
-       flop's setup (0.13 to 0.49 ns), about 0.3 ns after setup, so the
-       capture flops sit at the DOUT pins. An early macro clock adds to it.
+       5.918 - 0.2 - 5.39 x 1.05 = 0.06 ns remain for wire, skew and the
+       scan flop's setup (0.13 to 0.49 ns), so the capture flops sit at the
+       DOUT pins and the macro clock's lead over them closes the path
+       (Speed grade). At 6.51 ns 0.65 ns remained.
    * - SRAM input hold
      - The macro's hold times are 0.2 to 1.03 ns at slow (address 0.85 ns,
        bit mask 1.03 ns at sharp slews) against about 0.4 ns of flop

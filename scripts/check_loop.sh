@@ -28,7 +28,7 @@ if ! verilator --binary --timing -j 4 --top-module tpd_loop_tb -Wno-fatal -Wno-l
 fi
 
 status=0
-timeout 300 "$build/Vtpd_loop_tb" "$@" +period_ns=6.51 > "$build/run.log" 2>&1 || status=$?
+timeout 300 "$build/Vtpd_loop_tb" "$@" +period_ns=5.918 > "$build/run.log" 2>&1 || status=$?
 grep -v -E '^- ' "$build/run.log"
 last=$(grep -v -E '^- |^\s*$' "$build/run.log" | tail -n 1 || true)
 if [[ $status -ne 0 || $last != "LOOP PASS" ]] || grep -q -E 'LOOP FAIL|%(Error|Fatal)' "$build/run.log"; then

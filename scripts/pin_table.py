@@ -9,7 +9,7 @@ import sys
 PURPOSES = {
     "VDD": "core supply, also the SRAMs' array supply",
     "VSS": "ground",
-    "clk": "core clock (153.6 MHz), scan clock in shift (25 MHz)",
+    "clk": "core clock (168.96 MHz), scan clock in shift (25 MHz)",
     "rst_n": "asynchronous reset, active low",
     "test_mode": "test mode (reset bypass, SRAM enables held low)",
     "scan_en": "scan shift enable",

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 # one line of plusargs a run
 runs_file=${1:-tb/runs.txt}
-period_ns=6.51
+period_ns=5.918
 build=build/bench
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 

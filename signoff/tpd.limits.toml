@@ -10,11 +10,11 @@ ir_drop_pct = 3                # static drop per rail
 top_layer = "TopMetal1"        # TopMetal2 belongs to the chip
 top_supply_layer = "TopMetal1"
 
-# core clock, functional mode: 153.6 MHz
+# core clock, functional mode: 168.96 MHz, a quarter of a 675.84 MS/s ADC clock
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 6.51
+period_ns = 5.918
 uncertainty_ns = [0.05, 0.2]
 
 # scan clock on the same pin, shift mode only: 25 MHz
@@ -24,12 +24,12 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
 
-# input stream from the demodulator
+# input stream from the demodulator; the chip's port budgets keep their share of the period
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
-input_ns = [0.0, 2.6]
-output_ns = [0.0, 3.3]
+input_ns = [0.0, 2.37]
+output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 against = "mean"
@@ -38,8 +38,8 @@ against = "mean"
 [[timing.port]]
 name = "out_*"
 modes = ["func"]
-input_ns = [0.0, 2.6]
-output_ns = [0.0, 3.3]
+input_ns = [0.0, 2.37]
+output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 against = "mean"

@@ -53,7 +53,7 @@ module tpd_clock_gate_tb;
     .out_status(out_status)
   );
 
-  real period_ns = 6.51;
+  real period_ns = 5.918;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));

@@ -26,13 +26,22 @@ abstracts and timing models of each release are committed under
 [views/](views/README.rst), and [doc/integration.rst](doc/integration.rst)
 gives what the chip needs to know, with what changed in release 1.2.
 
+Release 1.3, in progress at the head, is the modem's faster grade: the
+same function, ports, outline and pins at 168.96 MHz (5.918 ns), with the
+chip's stream port budgets at 2.37 ns in and 3.0 ns out. The head's
+constraints, limits, testbench period and power workload are at 5.918 ns;
+its layout is not closed yet (Status). Release 1.2 (commit e999a4e) stays
+the 153.6 MHz grade, built from its commit.
+
 Releases 1.0 (commit 778eb9a) and 1.1 (commit 6637e36) stay buildable from
 their commits: `make signoff` there rebuilds each layout, whose final DEF
 has the checksum of its release run (run 015: `cb0f6e0c`, run 017:
 `6a22e7c3`; both rebuilt so in run 018), and their sign-off stands on runs
-015 and 017. Beside the head's lock their sign-off's lock check fails,
-since their root testbench is release 1.0's and the locked one is release
-1.1's.
+015 and 017. Release 1.2 (commit e999a4e) rebuilds the same way to run
+020's final DEF (`307e20ff`), and its sign-off stands on run 020. Beside the
+head's lock all three fail the lock check: 1.0's root testbench is not the
+locked one, and every one of them has the 6.51 ns period and the 2.6 and
+3.3 ns port budgets where the lock now has 5.918, 2.37 and 3.0 ns.
 
 ![layout of release 1.2](runs/layout-1.2.png)
 
