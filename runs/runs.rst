@@ -197,3 +197,12 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - 2 gcells (run 019)
      - 0 (router)
      - 238,638
+   * - 021
+     - e999a4e
+     - the kit's extra DRC rules on release 1.2's layout, alone: no marker (10,878 s, 38.9 GB in use at the peak)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (extra rules)
+     - 238,638

@@ -73,7 +73,7 @@ flow's own reports of the same layout on OpenROAD's extraction. Release
 | Frame interval, four iterations, early stop off | 675 cycles or less | 563 cycles (bench, run 020) |
 | Synthesized cells | 230,000 (locked ceiling) | 175,671, of which 38,174 registers, 379 clock gates and 14 SRAMs (size check, run 020) |
 | Router violations, antennas, DRC, LVS | 0 | 0 (record run's routing check; antenna, drc and lvs of the release run, run 020) |
-| Kit's extra DRC rules | no marker | open: both runs stopped for lack of memory (run 020) |
+| Kit's extra DRC rules | no marker | no marker, run alone in 10,878 s with 38.9 GB in use at the peak (run 021) |
 | Mutants caught, all / control | 85% / 70% | 100% / 80% (run 020) |
 | Line and branch coverage | 90% | passed (release run, run 020) |
 
@@ -118,13 +118,12 @@ Closed in release 1.2:
   block's TopMetal1 straps, at a pitch that the plan derives and the
   integration notes state as the chip's requirement.
 - The view check compares release 1.2's abstract with release 1.1's.
+- The kit's extra DRC rules, run alone on release 1.2's layout, found no
+  marker (run 021: 10,878 s, 38.9 GB of the machine's 47 GB in use at the
+  peak).
 
 Open and known limits (`signoff/pending`):
 
-- The kit's extra DRC rules have not run to the end on release 1.2's
-  layout: both runs were stopped for lack of memory while other runs shared
-  the machine, after their front and back decks had passed; a run alone is
-  still to do (run 020).
 - Engine placement regions were tried and are not in the release flow: they
   cost the search stages 0.15 ns at placement, ended 0.096 ns short of
   setup after repair, and drew 2.8 mW more (run 019).
