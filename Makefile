@@ -87,7 +87,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/stamps/2_floorplan
 
 # PLACEMENT
 $(BUILD)/stamps/3_place: $(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/tpd/place.tcl flow/tpd/stitch.tcl \
-		flow/tpd/reset_tree.tcl FORCE
+		flow/tpd/reset_tree.tcl flow/tpd/planned_arrivals.tcl FORCE
 	$(stamp)
 
 $(BUILD)/3_place.odb: $(BUILD)/stamps/3_place
@@ -223,6 +223,30 @@ compare-signoff: $(OPEN_REPORTS)
 $(BUILD)/reports/6_final.reset.rpt: $(BUILD)/6_final.odb flow/tpd/reset_report.tcl $(FLOW_COMMON)
 	BUILD_DIR=$(BUILD) REPORT_STAGE=6_final $(PNR) flow/tpd/reset_report.tcl > $(BUILD)/logs/6_final_reset.log 2>&1 \
 		|| (tail -20 $(BUILD)/logs/6_final_reset.log; exit 1)
+
+# SPEED REPORTS
+# A stage in each mode at slow and fast, timed as sign-off times them, with its failing endpoints, worst paths and
+# interface paths (flow/tpd/speed_report.tcl), summed up by unit and register bank. SPEED_STAGE is 6_final, on
+# OpenROAD's extraction, or 3_place with ideal clocks, where SPEED_ARRIVALS=1 applies the plan's clock arrivals.
+# SPEED_BUILD times the layout of another build folder.
+SPEED_STAGE ?= 6_final
+SPEED_ARRIVALS ?= 0
+SPEED_BUILD ?= $(BUILD)
+SPEED_SUFFIX = $(if $(filter 1,$(SPEED_ARRIVALS)),.planned)
+SPEED_DIR ?= $(SPEED_BUILD)/speed/$(SPEED_STAGE)
+.PHONY: speed-report
+speed-report: NUM_THREADS = 2
+speed-report:
+	@mkdir -p $(SPEED_DIR)
+	@failed=0; pids=; for run in func.slow func.fast shift.slow shift.fast; do \
+	  BUILD_DIR=$(SPEED_BUILD) REPORT_STAGE=$(SPEED_STAGE) REPORT_MODE=$${run%.*} REPORT_CORNER=$${run#*.} \
+	    REPORT_DIR=$(SPEED_DIR) REPORT_ARRIVALS=$(SPEED_ARRIVALS) REPORT_SPEF=$(SPEED_BUILD)/6_final.open.spef \
+	    $(PNR) flow/tpd/speed_report.tcl > $(SPEED_DIR)/$(SPEED_STAGE).$$run$(SPEED_SUFFIX).log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then tail -5 $(SPEED_DIR)/*.log; exit 1; fi
+	python3 flow/scripts/speed_summary.py $(SPEED_DIR) --stage $(SPEED_STAGE) $(if $(SPEED_SUFFIX),--suffix $(SPEED_SUFFIX))
 
 # SCAN SHIFT
 # The chains of the final netlist are traced, and a pattern is shifted through all of them in the simulator.

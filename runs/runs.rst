@@ -206,3 +206,12 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - n/a
      - 0 (extra rules)
      - 238,638
+   * - 022
+     - e999a4e, 9db943b
+     - release 1.2's placed and final layouts timed at 5.918 ns with the new port budgets, by unit, stage and interface
+     - -0.535 (flow on OpenROAD's extraction)
+     - -225.24
+     - +0.075 (fast)
+     - n/a
+     - n/a
+     - 238,638

@@ -48,7 +48,11 @@ repair_design
 read_constraints
 
 # SETUP REPAIR
-# Setup only, since the clocks stay ideal until the tree is built and hold is repaired after it.
+# Setup only, since the clocks stay ideal until the tree is built and hold is repaired after it. The SRAM clock
+# pins and the clock gates take the arrivals that the tree is planned to give them, so that the repair and the
+# stage's reports see the SRAM reads, the SRAM inputs and the gate enables as they will be.
+source flow/tpd/planned_arrivals.tcl
+apply_planned_arrivals
 estimate_parasitics -placement
 repair_timing -setup
 
