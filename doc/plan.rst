@@ -768,3 +768,203 @@ flow. Packed to 69% in their halves, the search stages' paths came out of
 placement 0.15 ns worse than without them, and the post-route repair ended
 at -0.096 ns on sign-off's extraction, where the same flow without regions
 meets timing (run 019). The power goal is met without them.
+
+Speed grade
+-----------
+
+Release 1.3 is the modem's faster grade: release 1.2's function, ports,
+outline and pin order at 168.96 MHz (5.918 ns), a quarter of a 675.84 MS/s
+ADC clock, in every corner and mode. The chip's stream port budgets keep
+their share of the period: 2.37 ns in and 3.0 ns out. Release 1.2 stays
+the 153.6 MHz grade, built from its commit.
+
+Run 022 times release 1.2's layout at the new period. The final layout
+misses setup at slow by 0.535 ns on 1,527 endpoints; fast, shift mode and
+hold pass. At placement, with the clock arrivals planned below, every
+engine stage is 0.35 to 0.62 ns short.
+
+Stage delays at slow
+~~~~~~~~~~~~~~~~~~~~
+
+The delay of each stage of the engine pipeline on release 1.2's final
+layout, read as 5.718 ns (the period less the setup uncertainty) less its
+worst slack at 5.918 ns (run 022); it includes clock to output, setup and
+the clock skew of the path. The stages are the group loop's P cycles
+(Engine schedule).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Stage (registers at its end)
+     - Slack (ns)
+     - Delay (ns)
+     - Measure
+   * - SRAM read data, registered at the macro (``ext_capture``)
+     - +0.012
+     - 5.71
+     - SRAM clock lead
+   * - Input sum and corner-turn bank (``slot_y``)
+     - -0.080
+     - 5.80
+     - synthesis at 5.918 ns
+   * - Transform stages 0-2 (``stage2_high_q``)
+     - -0.190
+     - 5.91
+     - synthesis at 5.918 ns
+   * - Transform stages 3-5, A +/- B (``f_high_q``)
+     - -0.394
+     - 6.11
+     - low bit of each value in a register of its own
+   * - Search 1: magnitudes, best four of eight (``group_high_q``)
+     - -0.349
+     - 6.07
+     - as above: the transform's low bit starts each magnitude's carry
+   * - Search 2: merge of eight lists (index, magnitude, sign)
+     - -0.535
+     - 6.25
+     - saturating count of the entries ahead in the merge
+   * - Soft output: signs, competitor, margin (``margin_q``)
+     - -0.277
+     - 6.00
+     - synthesis at 5.918 ns
+   * - Sum, saturation, fallback to the SRAM write pins and the store
+     - -0.285
+     - 6.00 less the lead
+     - SRAM clock lead
+
+No stage has time to give to its neighbours, so moving logic across the
+existing registers gains nothing here; each stage has to become faster.
+
+Measures
+~~~~~~~~
+
+- Synthesis at the new period. Synthesis builds each path to just meet the
+  clock that it is given and spends what is left on area, so release 1.2's
+  netlist, built for 6.51 ns, is no measure of what the logic can do. At
+  5.918 ns the same RTL builds faster logic for a few per cent more area.
+- Merge of the search's second stage. The rank of an entry is its place in
+  its own list plus the count of other lists' entries ahead of it. Release
+  1.2 summed up to 28 comparison bits in adders and compared the sum with
+  each place. Each list is sorted, so its comparison bits against one entry
+  form a thermometer code of its share, and only counts of 0 to 3 decide a
+  place: the codes are merged in a balanced tree that saturates at 4, with
+  no carry. The merge equals release 1.2's for every set of sorted lists,
+  and the first stage delivers only sorted lists; both are proved
+  (``scripts/prove_top4.sh``). A list that is not sorted, which only scan
+  can load, may place entries differently. Synthesized alone, the merge of
+  eight lists is about 0.43 ns faster and 10% smaller, the merge of four
+  about 0.28 ns faster.
+- The transform's low bits. All values of a codeword have the same low bit,
+  so release 1.2 registered it once for each block of eight values, at the
+  end of both transform cycles. That one flop starts the carry of eight
+  adders in the next cycle (stages 3 to 5, and the search's magnitudes of
+  eight values), through its buffer tree. Each value now registers its own
+  copy: 28 and 56 more flops an engine. Synthesized alone, the search's
+  first stage fed so is about 0.26 ns faster.
+- SRAM clock lead. The reads need the lead (0.15 ns and more by the budget
+  below), and the live first write of a group loses it. The tree keeps
+  release 1.2's target, 0.5 ns plus 0.1 ns of margin over the earliest
+  register (0.684 ns reached in run 020): read captures +0.012 ns and the
+  worst live write -0.221 ns on release 1.2's layout (run 022), so the
+  write side, not the lead, is what the repair must take.
+- Placement is judged and repaired with the planned arrivals: the SRAM
+  clock pins 0.6 ns early and each clock gate's clock pin early by 0.3 ns
+  for each level of fanout 8 below it, the flops behind the gate at 0
+  (``flow/tpd/planned_arrivals.tcl``). The sign-off constraints stay as
+  they are; the tree stage starts without these latencies, and the SRAM
+  read captures are reported apart after it.
+- Reset feed. Repair strung 20 repeaters on the synchronizer's net to the
+  three reset registers (depth 9, a chain of 7, run 020). Each reset
+  register now takes its own ``sg13g2_buf_16`` beside the synchronizer's
+  gate, which drives its whole branch of 0.9 to 1.3 mm, and the buffers
+  and branches are kept from repair. A ``sg13g2_buf_16`` drives 250 fF of
+  wire and pin with a slew of about 0.2 ns at slow, inside the library's
+  limits, and the path from the synchronizer has a whole period for about
+  1 ns.
+
+Tried and left out, each synthesized alone at 5.918 ns:
+
+- A carry-save transform (stages 3 to 5 and A +/- B as one sum with one
+  carry-propagate adder) proved equal but built no faster at 5.918 ns and
+  took 8.4% more area; it gains only under a clock below about 3.8 ns.
+- Search magnitudes compared from the raw transform values, so that the
+  negation leaves the path: 0.36 ns faster, but 2.5 times the stage's logic
+  area, about 8% of the block's cell area.
+- A synthesis margin (0.5 ns of setup uncertainty and a late derate of 10%
+  for synthesis alone) gave no better placement than synthesis at the
+  period (run 023).
+
+Latency, group loop and frame interval
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No register is added or moved, so the stage table of the Engine schedule
+holds: P = 8, the column loop 32 + 8 = 40 cycles and the row loop 26
+(``scripts/check_loop.sh`` keeps its bound of 40), the frame interval 563
+cycles (675 allowed), and the latency from a frame's last input beat to its
+first output word is release 1.2's in cycles, 9.7% shorter in time.
+
+Budgets at 5.918 ns
+~~~~~~~~~~~~~~~~~~~
+
+Every budget is at the slow corner, with the constraints' 0.2 ns of setup
+uncertainty and 5% on cells and wires, and counts from the registers'
+clock arrival. L is the SRAM clocks' lead over the registers and S a clock
+gate's subtree delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Derivation
+   * - Register to register
+     - 5.918 - 0.2 = 5.718 ns for clock to output, logic, wire and setup,
+       0.592 ns less than at 6.51 ns.
+   * - Port inputs
+     - 5.918 - 2.37 - 0.2 = 3.348 ns from the pin to the first register
+       (3.71 ns before). The input budget falls by 0.23 ns and the period
+       by 0.592 ns, so port input paths lose 0.362 ns.
+   * - Port outputs
+     - 5.918 - 3.0 - 0.2 = 2.718 ns from the last register to the pin
+       (3.01 ns before): port output paths lose 0.292 ns.
+   * - Port register skew
+     - The ports count from the mean clock arrival, so a port register that
+       is late by d takes d from its output path and an early one from its
+       input path. The bar is the larger of 3% of the period and 0.5 ns,
+       0.5 ns; release 1.2 has 0.185 ns (run 020), which the port paths
+       above must also carry.
+   * - SRAM read
+     - The clock to output is 5.25 to 5.39 ns at slow (5.27 ns at the
+       capture flops' load), 5.53 to 5.66 ns with 5%. 5.918 - 0.2 -
+       1.05 x 5.27 - 0.33 (scan flop setup) = -0.145 ns before any wire, so
+       every read capture fails with ideal clocks and needs L >= 0.15 ns
+       plus its wire and the clock paths' 5%. With release 1.2's 0.684 ns
+       the worst capture has +0.012 ns (run 022).
+   * - SRAM write inputs
+     - Data and byte masks may arrive up to 0.38 ns after the macro's clock
+       edge (setup -1.09 to -0.38 ns), addresses 0.2 ns after it, enables
+       must arrive 0.85 ns before it. The lead is taken from every input
+       path: a write word has 5.918 - 0.2 - L + 0.38 = 6.10 - L ns from its
+       register's clock, and the soft output stage's first write of a group
+       drives the data pins with no further register.
+   * - SRAM input hold
+     - The macro's hold is 0.31 to 1.38 ns at slow (address 0.85 ns, data
+       and masks up to 1.2 ns at sharp slews). Hold does not depend on the
+       period: the window between the slowest and the fastest input path,
+       5.918 - 0.2 + 0.38 - 1.2 = 4.9 ns for data, is the same whatever L,
+       which only moves it. Delay cells in the channels take what L leaves.
+   * - Clock gate enables
+     - 5.918 - 0.2 - S - 0.5 (clock to output) - 0.2 (AND) - 0.15 (latch
+       setup) = 3.67 ns for the enable's wire with S = 1.2 ns (four levels
+       of fanout 8 under the transform's output gate), 0.59 ns less than at
+       6.51 ns.
+   * - Insertion delay
+     - 3.0 ns or less at slow, as before; the budgets above do not depend
+       on it, since every path is counted between clock arrivals.
+   * - Reset recovery
+     - One cycle from the reset registers to every reset pin, whose release
+       arrives at most 5.03 ns after the clock edge at the source (run 020):
+       +3.07 ns at slow at 5.918 ns (run 022), 0.59 ns less than at 6.51 ns.
+       The feed from the synchronizer to the reset registers has a whole
+       period for about 1 ns of buffered wire.
