@@ -131,3 +131,62 @@ while {[llength $pending] > 0} {
 set_dont_touch $reset_buffers
 set_dont_touch [get_nets $reset_tree_nets]
 puts "reset tree: [llength $reset_buffers] buffers and [llength $reset_tree_nets] nets kept"
+
+# RESET FEED
+# The synchronizer's gate stands in the middle of the core and the three reset registers with their gates in the
+# middle of their regions, 0.9 to 1.3 mm away. Repair strung 20 repeaters on that net, 9 deep in a chain of 7 (run
+# 020). Each register and gate that sits at one place take a sg13g2_buf_16 of their own beside the synchronizer's
+# gate, which drives the whole branch; the buffers and the branches are kept from repair.
+set feed_driver {}
+foreach iterm [[[[$block findInst {u_reset_sync.sync_stage2$_DFF_P_}] findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+        set feed_driver [$iterm getInst]
+    }
+}
+if {$feed_driver eq ""} {
+    error "reset feed: no gate behind the synchronizer"
+}
+set feed_net [[$feed_driver getFirstOutput] getNet]
+set pending [list $feed_net]
+set old_buffers {}
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend old_buffers [$inst getName]
+            lappend pending [[$inst getFirstOutput] getNet]
+        }
+    }
+}
+if {[llength $old_buffers] > 0} {
+    remove_buffers $old_buffers
+}
+set feed_groups [dict create]
+foreach iterm [$feed_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend feed_groups "$x $y" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+lassign [$feed_driver getLocation] feed_x feed_y
+set feed_buffers {}
+set feed_nets {}
+set offset 0
+dict for {place pins} $feed_groups {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] \
+        -location [list [microns $feed_x] [expr {[microns $feed_y] + $offset}]] \
+        -buffer_name reset_feed -net_name reset_feed]
+    set offset [expr {$offset + 2 * $row_height}]
+    lappend feed_buffers [get_full_name $buffer]
+    lappend feed_nets [[[[$block findInst [get_full_name $buffer]] getFirstOutput] getNet] getName]
+    puts [format "reset feed: %s to %s at %.0f %.0f um" [get_full_name $buffer] [join $pins {, }] \
+        {*}[lmap value $place {microns $value}]]
+}
+if {[dict size $feed_groups] != 3} {
+    error "reset feed: [dict size $feed_groups] branches, 3 expected"
+}
+set_dont_touch $feed_buffers
+set_dont_touch [get_nets $feed_nets]
