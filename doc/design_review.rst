@@ -545,3 +545,257 @@ fixes are part of the work order:
        removes the patch set, the ECO's configuration, targets and CI
        steps, and ``signoff-1.0``.
      - CI on the head
+
+Release 1.3 speed grade review
+------------------------------
+
+We read the plan's Speed grade section with the sections it relies on, the
+Engine schedule note, runs 020, 022 and 024, the RTL with the changes of
+commits 4036253 and 0833ccb, the clock tree, placement, planned arrival and
+reset tree scripts, and the SRAM's slow and fast timing libraries. Nothing
+heavy was run. Every figure is from those runs or libraries or derived from them
+by hand, and the only simulation was the group loop check on a copy of the
+two commits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 32 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - SRAM read captures at slow against the lead that the tree is built
+       for. They meet by +0.012 ns with a lead of 0.684 ns on release
+       1.2's layout at 5.918 ns (run 022) and by +0.071 ns with 0.663 ns on
+       the layout of the new RTL (run 024), so they need 0.59 to 0.67 ns. A
+       tree that just meets its target of 0.6 ns (0.5 + 0.1 ns over the
+       earliest register) leaves -0.07 to +0.01 ns on all 448 captures,
+       and the clock check still passes a lead of 0.5 ns, -0.17 to
+       -0.09 ns. The budget row's L >= 0.15 ns leaves out the clock slew at
+       the macro (clock to output 5.31 to 5.33 ns at 0.1 to 0.2 ns of clock
+       slew, not 5.27 ns), 5% on both clock branches below their common
+       trunk and the DOUT wire, about 0.45 ns together. The lead has also
+       moved by up to 0.2 ns between the tree and the routed layout (runs
+       005 and 006). The clock stage goes on without error when an SRAM
+       clock is still late after its fourth round and reports no SRAM
+       read, so a short lead first shows after routing, where repair
+       cannot help.
+     - High
+     - Give the read port a lead of its own. The library has no arc
+       between ``A_CLK`` and ``B_CLK``, so ``B_CLK`` takes a buffer built
+       for 0.75 ns over the earliest register and ``A_CLK`` a smaller lead
+       (T2). The clock stage stops when an SRAM clock misses its target
+       and reports the read captures against +0.05 ns. The budget row
+       takes its need from runs 022 and 024, the clock check's bar for
+       ``B_CLK`` becomes 0.75 ns, and the planned arrivals take both
+       leads.
+     - The clock stage's read report; ``flow/scripts/check_clock.py``;
+       ``make speed-report`` on the routed stages (SRAM read captures);
+       sign-off ``slack`` at slow
+   * - T2
+     - The live first write of a group (``out_hard`` and ``y_term_q`` to
+       ``A_DIN`` with no register) misses by 0.221 ns on 11 pins with a
+       lead of 0.684 ns on release 1.2's layout (run 022), and by 0.306 ns
+       on 10 pins with 0.663 ns on the layout of the new RTL after repair
+       (run 024). The lead comes off it one for one, so a common lead
+       raised for the reads makes it worse. The budget row lets data
+       arrive 0.38 ns after the clock, where the library's falling data
+       setup allows 0.34 ns at most, so the row is 6.06 - L ns. The engine
+       schedule's fallback (one vector later, ``L_col`` = 41) is ruled out
+       by the loop limit, so this path has no way out but timing.
+     - High
+     - ``A_CLK`` takes a lead of its own of about 0.3 ns, which gives this
+       path about 0.36 ns. Write port hold pays for it: +0.622 ns at slow
+       and +0.234 ns at fast (runs 022 and 024) become about +0.26 and
+       +0.09 ns before new delay cells, since the fast lead has been about
+       0.4 of the slow one (runs 006 to 008). If hold cannot give that
+       much, the saturation moves ahead of the extrinsic stage register,
+       whose own stage does not fail in run 024. The budget row takes the
+       0.34 ns.
+     - ``make speed-report`` (SRAM inputs, setup at slow, hold at both
+       corners); sign-off ``slack``; ``scripts/check_loop.sh`` at 40
+   * - T3
+     - ``scripts/prove_top4.sh`` proves the first stage and the merge of
+       four lists. The merge of eight lists, which RM64 uses and whose
+       stage is the worst of run 022 (-0.535 ns), is proved only with
+       ``--all`` (about 30 min), and the new CI step runs the script
+       without it. The third level of the tree, which only eight lists
+       have, is then left to the RM64 frames of the testbench. The script
+       and its miters are not yet committed.
+     - Medium
+     - The proof with ``--all`` runs in the sign-off command's own checks,
+       and its time and verdict go into the run record. The script and
+       its miters are committed with the merge.
+     - ``scripts/prove_top4.sh --all``; locked testbench
+       (``scripts/run_bench.sh``); sign-off ``equiv``
+   * - T4
+     - The merge's comment says that a list which is not sorted is counted
+       by its leading run of ones. The saturating sum takes each bit as a
+       count of its own, so a list whose bits against an entry read 0, 1,
+       0, 0 counts 2 ahead, and that entry is then taken at two places and
+       ORed with another entry at each. The plan says that only scan can
+       load such a list, but the search's group registers also hold
+       unsorted values from power-up until their first load.
+     - Low
+     - The comment says that the merge is defined for sorted lists, and
+       that an unsorted list can fill a place with an OR of entries. The
+       plan names the power-up contents, which nothing loads downstream.
+     - ``scripts/prove_top4.sh`` (its miter assumes sorted lists)
+   * - T5
+     - ``out_ready`` to the packer's output and skid registers is the
+       worst port input: +0.116 ns at slow on release 1.2's layout at
+       5.918 ns and -0.609 ns at placement with the planned arrivals (run
+       022). The budget row assumes a first register next to the pin, but
+       ``out_ready`` selects what about 75 output and skid flops load. The
+       skew bar of 0.5 ns allows the new tree 0.3 ns more skew at the port
+       registers than release 1.2's 0.185 ns, and every 0.1 ns by which
+       these registers come early is taken from the +0.116 ns.
+     - Medium
+     - The budget row names the ``out_ready`` path and its fanout. The
+       tree stage holds the port registers' skew to 0.2 ns as a target of
+       its own, below the bar, and the port paths are reported after the
+       tree.
+     - Sign-off ``slack`` and ``clocks`` (port skew); ``make
+       speed-report`` (port inputs)
+   * - T6
+     - The three ``sg13g2_buf_16`` of the reset feed and their 0.9 to
+       1.3 mm branches are kept from every repair. A branch that the
+       router detours round the SRAM channel mouths (up to nine times the
+       length in run 006) cannot be buffered again, and the antenna repair
+       may add no diode on a kept net whose only gates are a reset pin and
+       a multiplexer input.
+     - Low
+     - The reset report gives each branch's routed length and slew at
+       slow against 1.5 mm and 0.3 ns, and the antenna result is read for
+       the three nets. Removal of the reset registers at fast is repaired
+       on the net ahead of the buffers, which is not kept.
+     - ``make reset-report``; sign-off ``electrical``, ``drc`` (antenna)
+       and ``slack`` (recovery, removal)
+   * - T7
+     - The assertion of the synchronized reset reaches ``in_ready`` and
+       ``out_valid`` through the asynchronous clears of the port reset
+       register and of the handshake registers. Timing does not follow
+       clear arcs, so nothing bounds this path. By estimate at slow, the
+       synchronizer's clock to output, its gate, the feed, two clears,
+       five levels of the port tree and the pin wire take about 3 ns after
+       the synchronizer's clock, against 2.718 ns for an output after the
+       mean arrival. With the slower feed at 6.51 ns it was no better.
+     - Low
+     - The reset report times this path once with clear arcs. If it
+       misses, the handshake registers take a synchronous clear from the
+       port reset register, so that they fall at the next edge.
+     - ``make reset-report``; testbench runs ``reset_input`` and
+       ``reset_output``
+   * - T8
+     - Statements that disagree or are stale. The Budgets section gives
+       the SRAM input hold as 0.2 to 1.03 ns and the Speed grade section
+       as 0.31 to 1.38 ns; the library at slow gives address hold 0.17 to
+       1.38 ns, data and mask hold 0.45 to 1.20 ns, and enable setup up to
+       0.97 ns, not 0.85 ns. The read row is 1.05 x 5.39 ns in one table
+       and 1.05 x 5.27 ns in the other. "No register is added or moved"
+       stands beside 84 new flops an engine. The transform's output gate
+       now has 1,408 flops behind it, not 1,352 (still four levels of 8).
+       The testbench keeps 6.51 ns as its default period.
+     - Low
+     - Each macro figure is given once, from the library at the layout's
+       slews. The latency section says that no stage is added. The
+       testbench default becomes 5.918 ns.
+     - Sign-off ``bench`` and ``scripts/run_bench.sh``, which pass the
+       period to every run
+
+The work order's own review found four faults before the work started,
+whose fixes are part of the work order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - Id
+     - Case and fix
+     - Covered by
+   * - S1
+     - The group loop could grow by a register. The column loop is
+       32 + P with P = 8 used up, so one more register gives 41 cycles
+       against 40. The loop stays at 40 or less, and the loop script keeps
+       its bound of 40.
+     - ``scripts/check_loop.sh`` (bound 40, fails with
+       ``+loop_limit=20``): 26 and 40 cycles for every code pair on the
+       RTL of commits 4036253 and 0833ccb; frame interval in sign-off
+       ``bench``
+   * - S2
+     - RTL changes judged at placement with ideal clocks misjudge the SRAM
+       read captures (5.918 - 0.2 - 1.05 x 5.27 - 0.33 = -0.145 ns on all
+       448 capture flops), the writes and the gate enables. Placement is
+       judged with the plan's clock arrivals, applied by the flow's own
+       timing script and never in the sign-off constraints, and the SRAM
+       reads are reported apart after the tree.
+     - ``flow/tpd/planned_arrivals.tcl`` in placement; ``make
+       speed-report`` at ``3_place`` with and without the arrivals (runs
+       022 and 023); sign-off ``sdc``; the read report after the tree
+       (T1)
+   * - S3
+     - The 339 mW power goal. At release 1.2's energy per cycle the new
+       clock gives 279.9 x 168.96 / 153.6 = 307.9 mW, so the goal allows
+       about 10% more energy per cycle (2.006 against 1.822 nJ). The goal
+       stays 339 mW, and the run record gives the energy per cycle against
+       release 1.2's and the power of each timing measure.
+     - Sign-off ``power`` and ``goals`` (``power_mw`` at most 339); the
+       release 1.3 run record
+   * - S4
+     - ``design.json``'s period and target and the loop script at 6.51 ns
+       would run the bench and the power workload 10% off the
+       constraints' period. The first commit moves every statement of the
+       period.
+     - Commit 9db943b and the lock check (LOCK PASS); sign-off ``bench``,
+       which adds the first clock's period to every run; the testbench
+       default (T8)
+
+Checked and found sound
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The merge for sorted lists. Against one entry, the comparison bits of a
+  sorted list form a thermometer code on either side of the tie rule,
+  also where pairs beyond entry sum 3 are not compared, and the saturating
+  tree gives exactly the count for 0 to 3, which is all that a place
+  reads.
+- The second stage sees only sorted lists. The first stage's lists of one
+  entry are ranked in a total order, so any eight inputs give four sorted
+  places. The group registers load only from it, and ``valid_q`` can rise
+  only at an engine edge at which their free-running gate also opens, so
+  the output register never loads values that the first stage did not
+  write. Values held by a closed gate were sorted when loaded. Unknown
+  values after reset are never loaded downstream, which the four-state
+  check covers. Scan can load unsorted lists, but test patterns are made
+  from the netlist, and the equivalence check compares the netlist with
+  the same RTL.
+- The low bit copies. Every butterfly output has the parity of its
+  inputs' sum, so the eight copies of a block equal release 1.2's one bit
+  for every input. They stand in the registers of their stage, the clock
+  gate bench follows the bank to 1,408 bits, and the register policy
+  keeps the copies from being merged.
+- Neither change adds a cycle. The loop check on both commits gives 26
+  and 40 cycles for every code pair, and the in-place extrinsic update
+  keeps its edges.
+- The SRAM input hold window of 4.9 ns, which the lead moves but does not
+  shrink, and hold at +0.622 ns slow and +0.243 ns fast (run 022), which
+  the period does not change.
+- Read port inputs with 0.75 ns of lead: addresses from registers with no
+  logic keep about 5.2 ns and enables about 4.1 ns.
+- Clock gate enables: 3.67 ns for the wire with four levels under the
+  transform's gate, +1.479 ns at slow and +0.271 ns hold at fast on
+  release 1.2's layout at 5.918 ns. The gate's latch setup in the library
+  is inside that margin.
+- Port outputs (+1.449 ns), shift mode at slow (+5.668 ns) and the scan
+  ports against the 40 ns clock. The stream ports keep the same budgets in
+  shift, and their hold does not depend on the period.
+- Hold at fast after the tree changes. The clock stage repairs hold at
+  both corners with the SRAM hold uncertainty, and the lead changes of T1
+  and T2 move hold by known amounts.
+- The reset feed's drive: a ``sg13g2_buf_16`` with about 250 fF of wire
+  and pin, a slew of about 0.2 ns at slow, recovery over a whole period,
+  and exactly three branches, which the script checks.
+- Reset recovery of +3.07 ns and the insertion delay budget of 3.0 ns,
+  which the budgets do not depend on.
