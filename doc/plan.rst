@@ -898,8 +898,9 @@ Tried and left out, each synthesized alone at 5.918 ns:
 Latency, group loop and frame interval
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No register is added or moved, so the stage table of the Engine schedule
-holds: P = 8, the column loop 32 + 8 = 40 cycles and the row loop 26
+No pipeline stage is added and no register moves (the low-bit copies
+stand in the registers of their own stage), so the stage table of the
+Engine schedule holds: P = 8, the column loop 32 + 8 = 40 cycles and the row loop 26
 (``scripts/check_loop.sh`` keeps its bound of 40), the frame interval 563
 cycles (675 allowed), and the latency from a frame's last input beat to its
 first output word is release 1.2's in cycles, 9.7% shorter in time.

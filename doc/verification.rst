@@ -482,6 +482,40 @@ only a comment gives exit 0 at the ports of ``tpd`` in about 3 minutes.
        its 1,500 s budget (exit 2), because the argument rests on the read
        schedule of a whole pass.
 
+Release 1.3 speed grade
+-----------------------
+
+Release 1.3 changes two units for timing and nothing in the function:
+
+- The search's merge (``rtl/tpd_top4.sv``) counts the entries ahead of each
+  entry with a saturating merge of thermometer codes in place of adders.
+  It equals release 1.2's merge for every set of lists that are sorted on
+  their compared bits, and not for unsorted lists, which only a scan load
+  can put into the first search stage's registers. ``scripts/prove_top4.sh``
+  proves, from release 1.2's module kept in ``tests/formal``, that the
+  first stage's lists of one entry equal release 1.2's for every input and
+  come out sorted, and that the merge of four sorted lists equals release
+  1.2's (CI, about 2.5 minutes). The merge of eight sorted lists takes
+  about 28 minutes (``scripts/prove_top4.sh --all``) and runs outside CI.
+  The script was seen to fail on a copy of the merge with one term of the
+  count changed (``MERGE=FILE``): both proofs found a counterexample.
+  Between them the proofs give the search release 1.2's function in
+  functional mode, since the second stage merges only what the first stage
+  registered, and its output registers load only when a first-stage load
+  is valid.
+- The transform registers the low bit of each value on its own, where
+  release 1.2 kept one per block of eight. The copies are equal by the
+  transform's arithmetic (every value of a codeword has the parity of its
+  y sum), and the clock gate testbench now checks all 64 low bits of the
+  output register where it checked 8.
+
+On that RTL the locked testbench passed all twelve runs at 5.918 ns in
+Verilator, the group loop measured 26 and 40 cycles, and the clock gate
+and access testbenches passed. Sign-off's mutants caught 30 of 30 over all
+modules and 16 of 20 in control logic in 816 s, with release 1.2's four
+survivors (92, 101, 104, 106), answered under Mutant survivors; no new
+survivor needs a test.
+
 Known limits
 ------------
 

@@ -56,7 +56,7 @@ module tpd_fht
   logic [2:0] slot_q;
   logic [1:0] code_q;
   logic [Y_WIDTH+1:0] stage2_high_q [32];
-  logic [3:0] stage2_parity_q;      // by block of eight positions
+  logic [31:0] stage2_parity_q;
   logic signed [Y_WIDTH+2:0] stage2_q [32];
   logic [32*Y_WIDTH-1:0] y_q;
 
@@ -92,20 +92,19 @@ module tpd_fht
     end
   end
 
-  // The eight values of a block share their low bit, which is registered once.
+  // The eight values of a block share their low bit. Each value registers its own copy, since the
+  // bit starts the carry of every adder behind it.
   always_ff @(posedge clk) begin
     for (int position = 0; position < 32; position++) begin
       stage2_high_q[position] <= stage2[position][Y_WIDTH+2:1];
-    end
-    for (int block = 0; block < 4; block++) begin
-      stage2_parity_q[block] <= stage2[8*block][0];
+      stage2_parity_q[position] <= stage2[position][0];
     end
     y_q <= in_y;
   end
 
   always_comb begin
     for (int position = 0; position < 32; position++) begin
-      stage2_q[position] = {stage2_high_q[position], stage2_parity_q[position / 8]};
+      stage2_q[position] = {stage2_high_q[position], stage2_parity_q[position]};
     end
   end
 
@@ -202,11 +201,12 @@ module tpd_fht
   end
 
   // OUTPUT REGISTER
-  // The low bit is the same for the eight values of a block, so it is registered once. The values
-  // load only with a B half, through a gate whose enable is the next valid, and hold in between,
-  // so the search sees no change while its input is not valid.
+  // The low bit is the same for the eight values of a block, but each value registers its own copy,
+  // since it starts the search's magnitude carry. The values load only with a B half, through a gate
+  // whose enable is the next valid, and hold in between, so the search sees no change while its
+  // input is not valid.
   logic [F_WIDTH-2:0] f_high_q [64];
-  logic [7:0] f_parity_q;
+  logic [63:0] f_parity_q;
   logic out_load;
   logic out_clk;
 
@@ -234,16 +234,14 @@ module tpd_fht
   always_ff @(posedge out_clk) begin
     for (int position = 0; position < 64; position++) begin
       f_high_q[position] <= f_next[F_WIDTH*position + 1 +: F_WIDTH-1];
-    end
-    for (int block = 0; block < 8; block++) begin
-      f_parity_q[block] <= f_next[F_WIDTH*8*block];
+      f_parity_q[position] <= f_next[F_WIDTH*position];
     end
     out_y <= {y_q, a_y};
   end
 
   always_comb begin
     for (int position = 0; position < 64; position++) begin
-      out_f[F_WIDTH*position +: F_WIDTH] = {f_high_q[position], f_parity_q[position / 8]};
+      out_f[F_WIDTH*position +: F_WIDTH] = {f_high_q[position], f_parity_q[position]};
     end
   end
 

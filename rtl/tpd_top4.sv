@@ -7,7 +7,7 @@ module tpd_top4
   parameter int TAG_WIDTH = 1,   // carried with each entry
   localparam int LIST_BITS = $clog2(LISTS),
   localparam int ENTRIES = LISTS * DEPTH,
-  localparam int RANK_BITS = $clog2(ENTRIES + 4)
+  localparam int LEAVES = 1 << $clog2(LISTS)
 ) (
   input  logic [ENTRIES*MAG_WIDTH-1:0] in_mag,
   input  logic [ENTRIES*TAG_WIDTH-1:0] in_tag,
@@ -40,27 +40,61 @@ module tpd_top4
   end
 
   // RANKS
-  // A rank of 4 or more can come out too low here, but never as 0 to 3.
-  logic [RANK_BITS-1:0] rank [ENTRIES];
+  // The rank of an entry is its entry number plus the count of other lists' entries ahead of it.
+  // Each list is sorted, so its bits against one entry form a thermometer code of its share, and
+  // the codes are summed in a tree that saturates at 4, since larger counts take no place.
+  // A list that is not sorted is counted by its leading run of ones alone, which can move an entry
+  // to another place or to two, ORed with another. The first search stage only delivers sorted lists.
+  function automatic logic [4:1] merge(logic [4:1] left, logic [4:1] right);
+    merge[1] = left[1] | right[1];
+    merge[2] = left[2] | right[2] | left[1] & right[1];
+    merge[3] = left[3] | right[3] | left[2] & right[1] | left[1] & right[2];
+    merge[4] = left[4] | right[4] | left[3] & right[1] | left[2] & right[2] | left[1] & right[3];
+  endfunction
+
+  logic [4:0] ahead [ENTRIES];   // [e][j]: at least j entries rank ahead of e
+
+  for (genvar b = 0; b < ENTRIES; b++) begin : g_rank
+    logic [4:1] node [1:2*LEAVES-1];   // heap order, list l at LEAVES + l
+
+    always_comb begin
+      for (int l = 0; l < LEAVES; l++) begin
+        node[LEAVES+l] = '0;
+        if (l < LISTS) begin
+          for (int k = 0; k < DEPTH; k++) begin
+            node[LEAVES+l][k+1] = beats[DEPTH*l+k][b];
+          end
+        end
+      end
+      for (int n = LEAVES - 1; n > 0; n--) begin
+        node[n] = merge(node[2*n], node[2*n+1]);
+      end
+    end
+
+    assign ahead[b] = {node[1], 1'b1};
+  end
+
+  // PLACES
+  // Place p takes entry e when exactly p - e % DEPTH entries rank ahead of it.
+  // The low bit is the same in every entry, so it is taken from the first.
+  logic [3:0] take [ENTRIES];
 
   always_comb begin
-    for (int b = 0; b < ENTRIES; b++) begin
-      rank[b] = RANK_BITS'(b % DEPTH);
-      for (int a = 0; a < ENTRIES; a++) begin
-        rank[b] = rank[b] + RANK_BITS'(beats[a][b]);
+    for (int e = 0; e < ENTRIES; e++) begin
+      take[e] = '0;
+      for (int place = e % DEPTH; place < 4; place++) begin
+        take[e][place] = ahead[e][place - e % DEPTH] & ~ahead[e][place - e % DEPTH + 1];
       end
     end
   end
 
-  // PLACES
-  // The low bit is the same in every entry, so it is taken from the first.
   always_comb begin
     out_mag = '0;
     out_tag = '0;
     for (int place = 0; place < 4; place++) begin
       out_mag[MAG_WIDTH*place] = in_mag[0];
       for (int e = 0; e < ENTRIES; e++) begin
-        if (e % DEPTH <= place && rank[e] == RANK_BITS'(place)) begin
+        if (take[e][place]) begin
           out_mag[MAG_WIDTH*place + 1 +: MAG_WIDTH-1] = out_mag[MAG_WIDTH*place + 1 +: MAG_WIDTH-1] | in_mag[MAG_WIDTH*e + 1 +: MAG_WIDTH-1];
           out_tag[(LIST_BITS+TAG_WIDTH)*place +: LIST_BITS+TAG_WIDTH] = out_tag[(LIST_BITS+TAG_WIDTH)*place +: LIST_BITS+TAG_WIDTH] | {LIST_BITS'(e / DEPTH), in_tag[TAG_WIDTH*e +: TAG_WIDTH]};
         end

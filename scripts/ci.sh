@@ -32,6 +32,7 @@ step cases python3 model/gen_cases.py --check
 (
   step signoff-function signoff run signoff/tpd.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-function
   step group-loop bash scripts/check_loop.sh
+  step merge-proof bash scripts/prove_top4.sh
   step access-bench make access-bench-fault NUM_THREADS=2
   step clock-gate-bench make clock-gate-bench NUM_THREADS=2
 ) > "$logs/function-branch.txt" 2>&1 &

@@ -78,7 +78,7 @@ module tpd_clock_gate_tb;
   // gate on the free-running clock. A bank is flattened in the order of its registers, next to the
   // data it takes at an open edge, and goes with the valid that rises in the cycle after a load.
   localparam int NUM_STAGES = 4;
-  localparam int BANK_BITS = 1352;
+  localparam int BANK_BITS = 1408;
   localparam string STAGE_NAME [NUM_STAGES] = '{"u_fht.u_out_gate", "u_search.u_first_gate", "u_search.u_out_gate",
                                                  "u_soft_out.u_stage_gate"};
 
@@ -116,12 +116,12 @@ module tpd_clock_gate_tb;
         fht_bank[(F_WIDTH-1)*position +: F_WIDTH-1] = dut.gen_engine[e].u_engine.u_fht.f_high_q[position];
         fht_next[(F_WIDTH-1)*position +: F_WIDTH-1] = dut.gen_engine[e].u_engine.u_fht.f_next[F_WIDTH*position + 1 +: F_WIDTH-1];
       end
-      fht_bank[832 +: 8] = dut.gen_engine[e].u_engine.u_fht.f_parity_q;
-      for (int block = 0; block < 8; block++) begin
-        fht_next[832 + block] = dut.gen_engine[e].u_engine.u_fht.f_next[F_WIDTH*8*block];
+      fht_bank[832 +: 64] = dut.gen_engine[e].u_engine.u_fht.f_parity_q;
+      for (int position = 0; position < 64; position++) begin
+        fht_next[832 + position] = dut.gen_engine[e].u_engine.u_fht.f_next[F_WIDTH*position];
       end
-      fht_bank[840 +: 64*Y_WIDTH] = dut.gen_engine[e].u_engine.u_fht.out_y;
-      fht_next[840 +: 64*Y_WIDTH] = {dut.gen_engine[e].u_engine.u_fht.y_q, dut.gen_engine[e].u_engine.u_fht.a_y};
+      fht_bank[896 +: 64*Y_WIDTH] = dut.gen_engine[e].u_engine.u_fht.out_y;
+      fht_next[896 +: 64*Y_WIDTH] = {dut.gen_engine[e].u_engine.u_fht.y_q, dut.gen_engine[e].u_engine.u_fht.a_y};
     end
 
     // search first stage
