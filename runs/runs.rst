@@ -215,3 +215,22 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - n/a
      - n/a
      - 238,638
+   * - 023
+     - aac7995, 4036253, 0833ccb
+     - placement at 5.918 ns of three netlists: release 1.2's RTL, the release 1.3 RTL, and that RTL with a synthesis margin
+     - +0.058 on the engines (flow, B)
+     - -0.63 (B)
+     - +0.071 (fast, B)
+     - n/a
+     - n/a
+     - 209,621 (B)
+   * - 024
+     - 9cbe84d's content
+     - release 1.3's layout at 5.918 ns, three attempts; power 308.88 mW (sign-off's power check)
+     - -0.364 (flow on OpenROAD's extraction)
+     - -28.23
+     - +0.045 (fast)
+     - 39 gcells
+     - 0 (router)
+     - 230,960
+

@@ -29,9 +29,11 @@ gives what the chip needs to know, with what changed in release 1.2.
 Release 1.3, in progress at the head, is the modem's faster grade: the
 same function, ports, outline and pins at 168.96 MHz (5.918 ns), with the
 chip's stream port budgets at 2.37 ns in and 3.0 ns out. The head's
-constraints, limits, testbench period and power workload are at 5.918 ns;
-its layout is not closed yet (Status). Release 1.2 (commit e999a4e) stays
-the 153.6 MHz grade, built from its commit.
+constraints, limits, testbench period and power workload are at 5.918 ns,
+and its RTL has the plan's Speed grade measures (commit 9cbe84d); its
+layout misses setup at slow by 0.364 ns, so release 1.3 is not signed off
+yet (Status). Release 1.2 (commit e999a4e) stays the 153.6 MHz grade,
+built from its commit.
 
 Releases 1.0 (commit 778eb9a) and 1.1 (commit 6637e36) stay buildable from
 their commits: `make signoff` there rebuilds each layout, whose final DEF
@@ -78,6 +80,39 @@ flow's own reports of the same layout on OpenROAD's extraction. Release
 | Line and branch coverage | 90% | passed (release run, run 020) |
 
 ## Status
+
+Release 1.3 (168.96 MHz), in progress at the head; figures from runs 022
+to 024 (RTL of commit 9cbe84d, flow of commit 851ff7c):
+
+| Target at 5.918 ns | Limit | Result |
+|---|---|---|
+| Setup at slow, 5% OCV, 0.2 ns uncertainty | WNS >= 0 | open: -0.364 ns on 168 endpoints (flow on OpenROAD's extraction, run 024), from -0.535 ns on 1,527 with release 1.2's layout (run 022) |
+| Hold, slow / fast | >= 0 | +0.171 / +0.045 ns (flow, run 024) |
+| Power, testbench workload at 5.918 ns | 339 mW or less | 308.88 mW, 0.3% more energy a cycle than release 1.2 (sign-off's power check, run 024) |
+| Insertion delay / SRAM clock lead | 3.0 ns or less / 0.5 ns or more | 2.985 / 0.663 ns (flow, run 024) |
+| Group loop / frame interval | 40 / 675 cycles | 26 and 40 / 563 cycles (loop check and bench at 5.918 ns) |
+| Mutants caught, all / control | 85% / 70% | 100% / 80%, the same four survivors (sign-off's mutants on the RTL, run 024's RTL) |
+| Reset feed | no repeater chain | 3 buffers, depth 1, no chain; recovery +2.893 ns (reset report, run 024) |
+
+Closed so far for release 1.3: the limits, constraints and every
+statement of the period at 5.918 ns (commit 9db943b); the kit's extra DRC
+rules on release 1.2's layout, run alone, with no marker (run 021); the
+timing record of release 1.2's layout at 5.918 ns (run 022); the plan's
+Speed grade section and its review (`doc/design_review.rst`, Release 1.3
+speed grade review) before the RTL change; the RTL measures with the
+merge proof in CI (`scripts/prove_top4.sh`); the reset feed.
+
+Open for release 1.3 (`signoff/pending`): setup at slow (-0.364 ns after
+three attempts, run 024; limited by the search merge's depth and by the
+live first write to the extrinsic SRAMs, which loses the SRAM clocks' lead
+that the reads need; separate read and write clock leads, design review
+T1 and T2, are the next attempt); release 1.3's views under `views/1.3`
+and the view check against release 1.2's abstract; the whole sign-off
+with the release bars; the extra DRC rules on release 1.3's layout; the
+integration notes and the before-and-after run record. The eight-list merge
+proof runs outside CI (`scripts/prove_top4.sh --all`, about 28 min).
+
+Release 1.2:
 
 Release 1.2 (commit e999a4e) is **signed off**: `make signoff` in a clean
 clone gave `SIGNOFF PASS tpd: 32 passed; not applicable: frozen, levels`
@@ -128,8 +163,8 @@ Open and known limits (`signoff/pending`):
   cost the search stages 0.15 ns at placement, ended 0.096 ns short of
   setup after repair, and drew 2.8 mW more (run 019).
 - Repair still strings 20 repeaters on the synchronizer's net to the three
-  reset registers (depth 9, a chain of 7); the reset trees themselves are
-  clean (reset report, run 020).
+  reset registers (depth 9, a chain of 7) in release 1.2; the head's flow
+  builds a feed of three buffers instead (run 024).
 - A swap of two `out_data` registers still ends undecided in the
   equivalence proof (504 s, in a trial on release 1.1's netlist before run
   019), since it shows only after a decoded frame.
@@ -176,6 +211,8 @@ installed kits (IHP SG13G2, and sky130 for the reference synthesis).
 | `python3 scripts/power_breakdown.py --run DIR` | power by unit, kind and register bank from a sign-off run folder with the power check |
 | `bash scripts/run_bench.sh` | the twelve testbench runs in Verilator |
 | `bash scripts/check_loop.sh` | the group loop of every code pair in both passes, against 40 cycles |
+| `bash scripts/prove_top4.sh [--all]` | the search's merge proved against release 1.2's for sorted lists (CI runs it without `--all`) |
+| `make speed-report` | a stage timed in each mode at slow and fast, by unit, register bank and interface |
 | `python3 model/gen_cases.py` | regenerates the testbench cases from the reference model |
 
 `build/` is a scratch folder. Every figure above names the run in `runs/`
