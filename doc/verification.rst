@@ -495,8 +495,9 @@ Release 1.3 changes two units for timing and nothing in the function:
   proves, from release 1.2's module kept in ``tests/formal``, that the
   first stage's lists of one entry equal release 1.2's for every input and
   come out sorted, and that the merge of four sorted lists equals release
-  1.2's (CI, about 2.5 minutes). The merge of eight sorted lists takes
-  about 28 minutes (``scripts/prove_top4.sh --all``) and runs outside CI.
+  1.2's (CI, about 2.5 minutes). The merge of eight sorted lists
+  (``scripts/prove_top4.sh --all``) runs outside CI; on commit 9cbe84d's
+  merge it passed in 1,524 s.
   The script was seen to fail on a copy of the merge with one term of the
   count changed (``MERGE=FILE``): both proofs found a counterexample.
   Between them the proofs give the search release 1.2's function in

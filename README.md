@@ -110,7 +110,10 @@ T1 and T2, are the next attempt); release 1.3's views under `views/1.3`
 and the view check against release 1.2's abstract; the whole sign-off
 with the release bars; the extra DRC rules on release 1.3's layout; the
 integration notes and the before-and-after run record. The eight-list merge
-proof runs outside CI (`scripts/prove_top4.sh --all`, about 28 min).
+proof runs outside CI (`scripts/prove_top4.sh --all`; passed in 1,524 s on
+commit 9cbe84d's merge). `.ci/run` from a clean clone of fd3f6a9 with an
+empty HOME passed 19 of 19 steps in 19 min 51 s and rebuilt run 024's final
+DEF (`46c02a7b`); later commits change documents only.
 
 Release 1.2:
 
