@@ -75,3 +75,9 @@ under 0.1 ns of wire in release 1.2 (run 022), which the saturating count
 shortened by about 0.17 ns after layout, against 0.43 ns when synthesized
 alone; and the live first write, whose path to ``A_DIN`` loses the SRAM
 clocks' lead, which the reads need (+0.071 ns).
+
+.. image:: layout-1.3-run024.png
+
+Layout 1 (final DEF ``46c02a7b``, rebuilt so by CI from a clean clone of
+commit fd3f6a9), drawn by ``flow/tpd/image.tcl`` at 5 um a pixel as
+``make layout-picture`` draws it.

@@ -115,6 +115,12 @@ commit 9cbe84d's merge). `.ci/run` from a clean clone of fd3f6a9 with an
 empty HOME passed 19 of 19 steps in 19 min 51 s and rebuilt run 024's final
 DEF (`46c02a7b`); later commits change documents only.
 
+![layout of release 1.3 in progress](runs/layout-1.3-run024.png)
+
+Release 1.3's routed block as it stands (run 024, final DEF `46c02a7b`).
+The review findings still open (design review T1, T2, T5, T6, T7) are rows
+of `signoff/pending`.
+
 Release 1.2:
 
 Release 1.2 (commit e999a4e) is **signed off**: `make signoff` in a clean
