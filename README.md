@@ -113,7 +113,7 @@ integration notes and the before-and-after run record. The eight-list merge
 proof runs outside CI (`scripts/prove_top4.sh --all`; passed in 1,524 s on
 commit 9cbe84d's merge). `.ci/run` from a clean clone of fd3f6a9 with an
 empty HOME passed 19 of 19 steps in 19 min 51 s and rebuilt run 024's final
-DEF (`46c02a7b`); later commits change documents only.
+DEF (`46c02a7b`); later commits change documents, the picture and `signoff/pending` rows of the project's own only.
 
 ![layout of release 1.3 in progress](runs/layout-1.3-run024.png)
 
