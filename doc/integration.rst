@@ -532,11 +532,9 @@ What the chip must keep
   rules are nominal only, so routed capacitance is scaled by 1.12 for the
   slow corner and 0.88 for the fast one, with resistance nominal at both
   (run 009). The chip should time the block's SPEF the same way.
-- The SPEF and the timing models come from the router's extraction, which
-  gives short nets about 5% more capacitance than the extractor that
-  sign-off runs. On the flat block that makes setup at slow 23.5 ps
-  pessimistic on the worst path, and hold within 1.3 ps (runs 012 and
-  014), so the views err on the safe side.
+- The SPEF is the final stage's extraction, made by the extractor that
+  sign-off runs and scaled to each corner as above, and the timing models
+  are written from it, so the views carry no margin beyond sign-off's.
 
 .. list-table::
    :header-rows: 1

@@ -34,7 +34,8 @@ Port                    Dir    Width  Function
 ======================  =====  =====  ===============================================
 
 A beat or word moves on a rising edge of ``clk`` where valid and ready are
-both high. ``in_ready`` and every output of the output stream come straight
+both high. The source may change or withdraw a beat that has not moved: the
+block latches nothing from a refused beat. ``in_ready`` and every output of the output stream come straight
 from registers. ``out_ready`` and every input of the input stream load only
 registers. ``test_mode`` and ``scan_en`` must be low in functional operation.
 
@@ -114,7 +115,10 @@ were not dropped. Outside a packet, ``in_ready`` is high only while the engine
 that takes the next frame has a free frame buffer, so a configuration packet
 can also wait there. Inside a packet ``in_ready`` stays high. A frame buffer
 is free again when the frame in it has been decoded. An engine starts a
-frame only when the result of its previous frame has left the block.
+frame once the packer has taken the whole result of its previous frame, which
+can be before that result has left the block. After the last beat of a frame
+``in_ready`` can stay low for up to five cycles while the frame passes to its
+engine, even when that engine has a free frame buffer.
 
 Codes
 -----
@@ -288,7 +292,9 @@ Back-pressure
 ~~~~~~~~~~~~~
 
 ``out_ready`` may be low for any time. ``out_valid``, once high, stays high
-with the same word and flags until the word moves. While the output stream is
+with the same word and flags until the word moves. While ``out_ready`` is
+high, the words of a frame's two packets leave at three in every six cycles,
+with at most three cycles from one word moving to the next becoming valid. While the output stream is
 held, each engine can finish the frame it decodes and keep its result, and
 then waits. ``in_ready`` falls once every frame buffer of the next engine is
 full.
@@ -361,6 +367,11 @@ Performance
 -----------
 
 Each engine decodes a four-iteration frame in at most 1,350 cycles, so with
-both engines busy the block accepts a frame every 675 cycles or less. Early
-stop shortens a frame. The first decoded word of a frame leaves at the
-earliest about 1,200 cycles after the frame's last beat.
+both engines busy the block accepts a frame every 675 cycles or less, as a
+mean over both engines. The engines stay about 512 cycles apart, so single
+intervals alternate between about 512 cycles and up to 750 cycles (codes 2
+and 2). A source that offers a frame every 675 cycles is never held more
+than two cycles. Early stop shortens a frame. With its engine idle and the
+output free, the first decoded word of a frame leaves 298 N + 11 cycles
+after the frame's last beat, for N iterations performed (309, 607, 905 and
+1,203 cycles).

@@ -363,8 +363,9 @@ is named.
 ``NUM_ENGINES`` stays 2. The block needs its 14 SRAMs, seven an engine,
 and a frame every 675 cycles or less. One engine takes 1,193 cycles for a
 four-iteration frame (1,350 allowed, run 010), so it alone could not reach
-the interval. With both engines the testbench workload measured 563 cycles
-(run 010).
+the interval. With both engines the testbench workload sustains a frame
+every 612 cycles, timed from its ninth frame once the frame buffers have
+filled (run 025).
 
 Floorplan
 ---------
@@ -901,8 +902,8 @@ Latency, group loop and frame interval
 No pipeline stage is added and no register moves (the low-bit copies
 stand in the registers of their own stage), so the stage table of the
 Engine schedule holds: P = 8, the column loop 32 + 8 = 40 cycles and the row loop 26
-(``scripts/check_loop.sh`` keeps its bound of 40), the frame interval 563
-cycles (675 allowed), and the latency from a frame's last input beat to its
+(``scripts/check_loop.sh`` keeps its bound of 40), the sustained frame interval 612
+cycles (675 allowed, run 025), and the latency from a frame's last input beat to its
 first output word is release 1.2's in cycles, 9.7% shorter in time.
 
 Budgets at 5.918 ns

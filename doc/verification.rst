@@ -21,8 +21,11 @@ Testbench runs
      - Content
    * - ``workload``
      - 13 frames at full input rate, four iterations, early stop off.
-       Prints ``FIGURE frame_cycles`` (mean cycles between accepted frames
-       from the fourth frame on) and gives the activity for power.
+       Prints ``FIGURE frame_cycles``, the mean cycles between the
+       ``in_sop`` beats of accepted frames from the ninth frame on, once the
+       first eight have filled the empty frame buffers, so that each timed
+       frame waits for its engine (the sustained interval); and gives the
+       activity for power.
    * - ``codes``
      - All nine code pairs three times, 1 to 4 iterations, every fallback
        value, scales 4 to 7, frames near each pair's decoding threshold,
@@ -85,7 +88,8 @@ packet.
      - One-beat configuration packets, ``in_sop`` inside an open
        configuration, 7 drops on the beat after a frame's last beat, both
        engines busy. No frame packet is dropped there, since the frame
-       interval is timed from frames' ``in_sop`` beats; it stays 563 cycles.
+       interval is timed from frames' ``in_sop`` beats; it stays 612 cycles
+       (run 025).
    * - ``codes``
      - Code 3 in the row field, the column field and both.
    * - ``early_stop``

@@ -233,4 +233,12 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - 39 gcells
      - 0 (router)
      - 230,960
-
+   * - 025
+     - 9cbe84d's RTL, testbench timed from the ninth frame
+     - bench alone: sustained frame interval 612 cycles (sign-off's bench check)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

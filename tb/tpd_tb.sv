@@ -9,7 +9,7 @@ module tpd_tb;
   localparam int RESET_CYCLES = 8;
   localparam int END_IDLE_CYCLES = 100;
   localparam int WATCHDOG_CYCLES = 5000;
-  localparam int FIRST_TIMED_FRAME = 3;     // the 4th accepted frame
+  localparam int FIRST_TIMED_FRAME = 8;     // the 9th accepted frame: the first eight fill empty buffers
   localparam int FRAME_CYCLES_LIMIT = 675;
   localparam int DROPPED_MAX = 127;
 

@@ -72,7 +72,7 @@ flow's own reports of the same layout on OpenROAD's extraction. Release
 | Die area, outline and pins | 8,506,742 um2 or less; release 1.1's outline and pins | 8,506,741.8 um2; abstract equal to release 1.1's in outline and every pin (placement check, and the view check in CI, run 020) |
 | Static IR drop per rail, fed at the chip's TopMetal2 crossings | 3% or less | 0.173% / 0.201% (run 020) |
 | Group loop, first read to last extrinsic write | 40 cycles or less | 26 and 40 (run 020) |
-| Frame interval, four iterations, early stop off | 675 cycles or less | 563 cycles (bench, run 020) |
+| Frame interval, four iterations, early stop off | 675 cycles or less | 612 cycles sustained, from the ninth frame (bench, run 025) |
 | Synthesized cells | 230,000 (locked ceiling) | 175,671, of which 38,174 registers, 379 clock gates and 14 SRAMs (size check, run 020) |
 | Router violations, antennas, DRC, LVS | 0 | 0 (record run's routing check; antenna, drc and lvs of the release run, run 020) |
 | Kit's extra DRC rules | no marker | no marker, run alone in 10,878 s with 38.9 GB in use at the peak (run 021) |
@@ -90,7 +90,7 @@ to 024 (RTL of commit 9cbe84d, flow of commit 851ff7c):
 | Hold, slow / fast | >= 0 | +0.171 / +0.045 ns (flow, run 024) |
 | Power, testbench workload at 5.918 ns | 339 mW or less | 308.88 mW, 0.3% more energy a cycle than release 1.2 (sign-off's power check, run 024) |
 | Insertion delay / SRAM clock lead | 3.0 ns or less / 0.5 ns or more | 2.985 / 0.663 ns (flow, run 024) |
-| Group loop / frame interval | 40 / 675 cycles | 26 and 40 / 563 cycles (loop check and bench at 5.918 ns) |
+| Group loop / frame interval | 40 / 675 cycles | 26 and 40 / 612 cycles sustained (loop check; bench, run 025) |
 | Mutants caught, all / control | 85% / 70% | 100% / 80%, the same four survivors (sign-off's mutants on the RTL, run 024's RTL) |
 | Reset feed | no repeater chain | 3 buffers, depth 1, no chain; recovery +2.893 ns (reset report, run 024) |
 
