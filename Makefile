@@ -181,6 +181,16 @@ access-bench:
 access-bench-fault:
 	bash tools/access_bench_fault.sh
 
+# RESET AT THE HANDSHAKE OUTPUTS
+# in_ready and out_valid must fall at the edge that the interface specification gives after rst_n falls in mid
+# traffic; the fault run passes only if the bench passes on the RTL and fails on the asynchronous clear.
+.PHONY: reset-bench reset-bench-fault
+reset-bench:
+	bash tools/reset_bench.sh
+
+reset-bench-fault:
+	bash tools/reset_bench_fault.sh
+
 # TIMING AND RESET REPORTS
 # Each mode at each corner is timed in a session of its own, as sign-off times them, with its port budgets read
 # after the extraction. The reset report gives the reset trees' depth, buffers and chains, recovery and removal,

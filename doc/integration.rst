@@ -391,12 +391,18 @@ Reset
 ``rst_n`` is asynchronous and active low. It passes a two-stage
 synchronizer whose stages have no reset, so both its assertion and its
 release reach the block on a clock edge. The synchronized reset clears one
-reset register for each engine and one for the dispatcher and packer, and
-these drive the asynchronous clears of their regions. ``rst_n`` must stay
-low for at least four cycles of a running ``clk``. While it acts,
-``in_ready`` and ``out_valid`` are low, every control register is cleared,
-and the configuration returns to its reset values. Datapath registers keep
-their contents.
+reset register for each engine at once, and the one for the dispatcher and
+packer on the next edge; these drive the asynchronous clears of their
+regions. ``in_ready`` and ``out_valid`` take a synchronous clear instead and
+fall at that next edge, the third rising edge after ``rst_n`` falls (the
+fourth where it falls inside the first stage's setup window), right after
+the edge, within the output budget; the outputs that a clear changes
+change right after the port side's reset register's edge, and the reset
+report times them with the clear arcs followed. ``rst_n`` must stay low for
+at least four cycles of a running ``clk``. While it acts, ``in_ready`` and
+``out_valid`` are low, every control register is cleared, and the
+configuration returns to its reset values. Datapath registers keep their
+contents.
 
 After ``rst_n`` rises, the first stage takes it on the next rising edge,
 the second stage on the edge after, the reset registers release on the
@@ -407,8 +413,9 @@ The interface specification allows the release three to four edges after
 the pin rises.
 
 With ``test_mode`` high the synchronizer and the reset registers are
-bypassed, and ``rst_n`` acts on the clears directly. ``in_ready`` then
-rises within two cycles of the release. Test mode also holds every SRAM
+bypassed, and ``rst_n`` acts on the clears directly; ``in_ready`` and
+``out_valid`` fall at the next rising edge. ``in_ready`` then rises within
+two cycles of the release. Test mode also holds every SRAM
 enable low. Both ``test_mode`` and ``scan_en`` must be low in functional
 operation.
 

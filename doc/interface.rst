@@ -302,14 +302,20 @@ full.
 Reset
 -----
 
-``rst_n`` is sampled by a two-stage synchronizer, so its assertion takes
-effect two to three rising edges of ``clk`` after the pin falls, and its
-release three to four edges after the pin rises, because each engine and
-the port logic are released through a reset register of their own.
-``rst_n`` must be held low for at least four cycles of a running ``clk``. In that time every control register of the block is cleared on a
-clock edge. Datapath registers keep their contents, which no output shows.
-After the synchronized reset is applied, and until its release has reached
-every register:
+``rst_n`` is sampled by a two-stage synchronizer. The engines' reset
+register clears with the synchronizer's output, and the port side's reset
+register, which clears the dispatcher and the packer, one edge later, so the
+assertion reaches the ports at the third rising edge of ``clk`` after the pin
+falls (the fourth where the fall comes too close to an edge for the first
+stage): ``in_ready`` and ``out_valid`` take a synchronous clear and fall
+right after that edge, and every other output that the reset changes
+changes right after it too. The release takes effect three to four edges
+after the pin rises, because each engine and the port logic are released
+through their reset register. ``rst_n`` must be held low for at least four
+cycles of a running ``clk``. In that time every control register of the
+block is cleared on a clock edge. Datapath registers keep their contents,
+which no output shows. From the edge at which the assertion reaches the
+ports until the release has reached every register:
 
 - ``in_ready`` and ``out_valid`` are low, so no transfer happens on either
   stream;
@@ -318,14 +324,17 @@ every register:
   sequence number and the dropped-packet count to 0 and the next engine to
   engine 0.
 
-A frame packet or output packet that was under way is lost. The first
-``in_sop`` beat after reset starts a new packet, and beats that arrive
+A frame packet or output packet that was under way is lost, with a beat or
+word that moved at the edge at which the assertion reaches the ports. The
+first ``in_sop`` beat after reset starts a new packet, and beats that arrive
 earlier without ``in_sop`` are discarded as above. ``in_ready`` rises in the
 first or second cycle after the release has reached the registers.
 
 There is only one clock domain, so this reset is the block's only reset.
-With ``test_mode`` high the synchronizer is bypassed and ``rst_n`` acts on
-the registers directly, which scan test needs.
+With ``test_mode`` high the synchronizer and the reset registers are
+bypassed and ``rst_n`` acts on the registers directly, which scan test
+needs; ``in_ready`` and ``out_valid`` then fall at the first rising edge
+after the pin falls.
 
 Requests that meet
 ------------------

@@ -193,10 +193,15 @@ tester drives the same pin at 25 MHz, and the constraints name that clock
 have no reset of their own, so both the assertion and the release of the
 reset are aligned to ``clk``. The synchronized reset clears a reset register
 for each engine and one for the dispatcher and packer, and these drive the
-asynchronous clear of the registers in their region. All of them are
-cleared at once and released on the same edge, one edge after the
-synchronizer, so each reset tree starts inside its own region. In functional mode the handshake outputs
-therefore fall right after a clock edge, and stay low until the release has
+asynchronous clear of the registers in their region, so each reset tree
+starts inside its own region. The engines' registers clear at once with the
+synchronized reset; the port side's register takes it as data and clears
+one edge later, so that every output which a clear changes changes right
+after a clock edge of that register. ``in_ready`` and ``out_valid`` have no
+asynchronous clear: they take a synchronous clear from the synchronized
+reset and the port side's register, and fall at that same edge through a
+timed path. All reset registers release on the same edge, one edge after
+the synchronizer, and the handshake outputs stay low until the release has
 reached every register. ``test_mode`` bypasses the synchronizer and the reset
 registers, so that scan test controls the reset directly. The synchronizer's flops are kept out of
 the scan chains.

@@ -36,6 +36,7 @@ module tpd
   logic [NUM_ENGINES-1:0]            rst_engine_n;
   logic                              port_reset_pipe;
   logic                              rst_port_n;
+  logic                              port_clear_n;
 
   logic [NUM_ENGINES-1:0]            buf_free;
   logic [NUM_ENGINES-1:0]            buf_index;
@@ -69,10 +70,13 @@ module tpd
 
   // RESET PIPELINE
   // Each engine and the port side (dispatcher and packer) take the synchronized reset through a
-  // register of their own, so that every reset tree starts inside its region. The registers clear
-  // at once with the synchronized reset and release together one edge later, so in_ready and
-  // out_valid still fall right after the synchronizer and can rise only on the edge after every
-  // engine has left reset. Test mode bypasses them like the synchronizer.
+  // register of their own, so that every reset tree starts inside its region. The engines'
+  // registers clear at once with the synchronized reset. The port side's register follows it one
+  // edge later, so that every output that a clear changes changes right after a clock edge of
+  // that register, and in_ready and out_valid, which take a synchronous clear, fall at the same
+  // edge. All release together one edge after the synchronized reset, so in_ready and out_valid
+  // can rise only on the edge after every engine has left reset. Test mode bypasses them like the
+  // synchronizer.
   for (genvar e = 0; e < NUM_ENGINES; e++) begin : gen_engine_reset
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
@@ -85,15 +89,15 @@ module tpd
     assign rst_engine_n[e] = test_mode ? rst_core_n : engine_reset_pipe[e];
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      port_reset_pipe <= 1'b0;
-    end else begin
-      port_reset_pipe <= 1'b1;
-    end
+  always_ff @(posedge clk_core) begin
+    port_reset_pipe <= rst_core_n;
   end
 
   assign rst_port_n = test_mode ? rst_core_n : port_reset_pipe;
+
+  // The synchronous clear of in_ready and out_valid: from the edge after the synchronized reset
+  // falls until the port side's register has released.
+  assign port_clear_n = rst_core_n & rst_port_n;
 
   // SCAN
   assign scan_out = 16'd0;
@@ -104,6 +108,7 @@ module tpd
   ) u_dispatch (
     .clk(clk_core),
     .rst_n(rst_port_n),
+    .clear_n(port_clear_n),
     .in_data(in_data),
     .in_valid(in_valid),
     .in_ready(in_ready),
@@ -153,6 +158,7 @@ module tpd
   ) u_packer (
     .clk(clk_core),
     .rst_n(rst_port_n),
+    .clear_n(port_clear_n),
     .scan_en(scan_en),
     .res_valid(res_valid),
     .res_info(res_info),

@@ -6,6 +6,7 @@ module tpd_dispatch
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   clear_n,   // synchronous clear of in_ready
 
   // input stream
   input  logic [23:0]            in_data,
@@ -173,11 +174,19 @@ module tpd_dispatch
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_ready_q <= 1'b0;
       next_engine_q <= 1'b0;
     end else begin
-      in_ready_q <= in_ready_n;
       next_engine_q <= next_engine_n;
+    end
+  end
+
+  // in_ready takes a synchronous clear, so that it falls only right after a clock edge, in time
+  // for the source.
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
+      in_ready_q <= 1'b0;
+    end else begin
+      in_ready_q <= in_ready_n;
     end
   end
 

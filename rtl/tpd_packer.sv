@@ -6,6 +6,7 @@ module tpd_packer
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              clear_n,   // synchronous clear of out_valid
   input  logic                              scan_en,
 
   // results of the engines
@@ -300,12 +301,20 @@ module tpd_packer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       d_valid_q <= 1'b0;
-      out_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
       d_valid_q <= d_valid_n;
-      out_valid_q <= out_valid_n;
       skid_valid_q <= skid_valid_n;
+    end
+  end
+
+  // out_valid takes a synchronous clear, so that it falls only right after a clock edge, in time
+  // for the receiver.
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
+      out_valid_q <= 1'b0;
+    end else begin
+      out_valid_q <= out_valid_n;
     end
   end
 

@@ -22,6 +22,7 @@ module tpd_output_side
   logic rst_core_n;
   logic port_reset_pipe;
   logic rst_port_n;
+  logic port_clear_n;
 
   // RESET, as in tpd
   tpd_reset_sync u_reset_sync (
@@ -31,15 +32,12 @@ module tpd_output_side
     .rst_sync_n(rst_core_n)
   );
 
-  always_ff @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      port_reset_pipe <= 1'b0;
-    end else begin
-      port_reset_pipe <= 1'b1;
-    end
+  always_ff @(posedge clk) begin
+    port_reset_pipe <= rst_core_n;
   end
 
   assign rst_port_n = test_mode ? rst_core_n : port_reset_pipe;
+  assign port_clear_n = rst_core_n & rst_port_n;
 
   // PACKER
   tpd_packer #(
@@ -47,6 +45,7 @@ module tpd_output_side
   ) u_packer (
     .clk(clk),
     .rst_n(rst_port_n),
+    .clear_n(port_clear_n),
     .scan_en(scan_en),
     .res_valid(res_valid),
     .res_info(res_info),
