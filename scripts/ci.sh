@@ -35,6 +35,7 @@ step cases python3 model/gen_cases.py --check
   step merge-proof bash scripts/prove_top4.sh
   step access-bench make access-bench-fault NUM_THREADS=2
   step clock-gate-bench make clock-gate-bench NUM_THREADS=2
+  step reset-bench make reset-bench-fault NUM_THREADS=2
 ) > "$logs/function-branch.txt" 2>&1 &
 function_branch=$!
 
@@ -49,6 +50,7 @@ step views-check-fault make check-views-fault
 step views-rebuilt signoff run signoff/tpd.toml --only rebuilt --out build/ci/signoff-rebuilt
 step stage-check make check-stage
 step clock-check make check-clock
+step reset-report make reset-report NUM_THREADS=4
 step floorplan-check make check-floorplan
 step signoff-early make signoff-early
 step equivalence make equivalence

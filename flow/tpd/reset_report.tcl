@@ -96,9 +96,14 @@ foreach root $roots {
     set all_depth [expr {max($all_depth, $max_depth)}]
     set all_chain [expr {max($all_chain, $longest_chain)}]
 
-    # Sinks by unit
+    # Sinks by unit. A load other than a reset pin (the port side's synchronous clear) is data, and normal timing
+    # covers it.
     foreach iterm $sinks {
         set name [[$iterm getInst] getName]
+        if {[[$iterm getMTerm] getName] ne "RESET_B"} {
+            puts $report "data load on $register: $name/[[$iterm getMTerm] getName]"
+            continue
+        }
         if {[regexp {^gen_engine\\?\[(\d+)\\?\]\.} $name -> engine]} {
             set unit "engine $engine"
         } else {
@@ -152,5 +157,50 @@ foreach corner $corners {
     puts $report [format "removal_wns_%s_ns %.3f" $corner [tcl::mathfunc::min {*}$removal]]
     puts $report [format "release_spread_engines_%s_ns %.3f" $corner [expr {$last - $first}]]
 }
+# ASSERTION AT THE OUTPUTS
+# The timer does not follow an asynchronous clear to the register's output unless told to. With the clear arcs
+# followed, every output that a clear changes is timed against its output budget, from the clock edge that
+# launches the clear. in_ready and out_valid should have no clear and fall through their data pins, which the
+# normal timing covers; that path is reported too.
+set misses {}
+foreach corner $corners {
+    set sta_preset_clear_arcs_enabled 1
+    set cleared {}
+    set worst {}
+    foreach path_end [find_timing_paths -to [all_outputs] -through [get_pins -hierarchical */RESET_B] \
+            -path_delay max -corner $corner -group_path_count 1000 -endpoint_path_count 1] {
+        set port [get_full_name [get_property $path_end endpoint]]
+        lappend cleared $port
+        set slack [get_property $path_end slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack $port [get_full_name [get_property $path_end startpoint]]]
+        }
+    }
+    set sta_preset_clear_arcs_enabled 0
+    if {[llength $cleared] == 0} {
+        error "reset report: no output is changed by a clear at $corner"
+    }
+    lassign $worst slack port start
+    puts $report [format "clear_to_output_%s: %d outputs, worst %s from %s" $corner [llength $cleared] $port $start]
+    puts $report [format "clear_to_output_wns_%s_ns %.3f" $corner $slack]
+    if {$slack < 0} {
+        lappend misses "$port at $corner by [format %.3f $slack] ns"
+    }
+    foreach port {in_ready out_valid} {
+        if {$port in $cleared} {
+            puts $report "clear_to_handshake_$corner $port"
+        }
+        set path_end [find_timing_paths -to [get_ports $port] -path_delay max -corner $corner]
+        if {[llength $path_end] != 1} {
+            error "reset report: $port has no timed path at $corner"
+        }
+        puts $report [format "handshake_%s_%s_ns %.3f from %s" $port $corner [get_property $path_end slack] \
+            [get_full_name [get_property $path_end startpoint]]]
+    }
+}
 close $report
 puts [exec cat $build_dir/reports/$stage.reset.rpt]
+if {[llength $misses] > 0} {
+    file rename -force $build_dir/reports/$stage.reset.rpt $build_dir/reports/$stage.reset.failed.rpt
+    error "reset report: an output changed by a clear misses its budget: [join $misses {, }]"
+}

@@ -163,13 +163,23 @@ while {[llength $pending] > 0} {
 if {[llength $old_buffers] > 0} {
     remove_buffers $old_buffers
 }
+# Each load joins the branch of the nearest reset register: the port side's synchronous clear stands beside
+# its register.
 set feed_groups [dict create]
 foreach iterm [$feed_net getITerms] {
     if {![$iterm isInputSignal]} {
         continue
     }
     lassign [[$iterm getInst] getLocation] x y
-    dict lappend feed_groups "$x $y" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set nearest {}
+    foreach root $reset_roots {
+        lassign [[lindex $root 0] getLocation] root_x root_y
+        set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance "$root_x $root_y"]
+        }
+    }
+    dict lappend feed_groups [lindex $nearest 1] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 lassign [$feed_driver getLocation] feed_x feed_y
 set feed_buffers {}
