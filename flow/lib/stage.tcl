@@ -333,9 +333,11 @@ proc report_clock_tree {stage} {
         puts $report "corner $corner"
         puts $report [format "%-52s %8s %8s" pin early_ns late_ns]
         set sram_late {}
+        set port_late [dict create A_CLK {} B_CLK {}]
         foreach pin $srams {
             lassign [clock_arrival $pin $corner] early late
             lappend sram_late $late
+            dict lappend port_late [get_property $pin lib_pin_name] $late
             puts $report [format "%-52s %8.3f %8.3f" [get_full_name $pin] $early $late]
         }
         set register_min [lindex $register_late 0]
@@ -351,7 +353,10 @@ proc report_clock_tree {stage} {
         lappend figures [format "clock_skew_%s_ns %.3f" $corner [expr {$register_max - $register_min}]]
         lappend figures [format "clock_sram_min_%s_ns %.3f" $corner [tcl::mathfunc::min {*}$sram_late]]
         lappend figures [format "clock_sram_max_%s_ns %.3f" $corner $sram_max]
-        lappend figures [format "sram_clock_lead_%s_ns %.3f" $corner [expr {$register_min - $sram_max}]]
+        lappend figures [format "sram_read_clock_lead_%s_ns %.3f" $corner \
+            [expr {$register_min - [tcl::mathfunc::max {*}[dict get $port_late B_CLK]]}]]
+        lappend figures [format "sram_write_clock_lead_%s_ns %.3f" $corner \
+            [expr {$register_min - [tcl::mathfunc::max {*}[dict get $port_late A_CLK]]}]]
     }
     close $report
     foreach corner $::corners {

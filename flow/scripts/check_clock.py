@@ -4,12 +4,14 @@ import os
 import sys
 
 # LIMITS
-# Insertion delay of the clock tree at the slow corner (review row M1), and the lead of every SRAM clock pin
-# ahead of the earliest register clock pin at the slow corner (review row R5)
+# Insertion delay of the clock tree at the slow corner (review row M1), and the lead of the SRAMs' clock pins
+# ahead of the earliest register clock pin at the slow corner: the read clocks at least 0.75 ns for the read
+# captures, the write clocks 0.25 to 0.45 ns, for their input hold and for the live write data's setup
 MAX_INSERTION_NS = 3.0
-MIN_SRAM_LEAD_NS = 0.5
-FIGURES = ("clock_insertion_slow_ns", "sram_clock_lead_slow_ns", "clock_register_max_slow_ns",
-           "clock_sram_max_slow_ns")
+MIN_READ_LEAD_NS = 0.75
+WRITE_LEAD_NS = (0.25, 0.45)
+FIGURES = ("clock_insertion_slow_ns", "sram_read_clock_lead_slow_ns", "sram_write_clock_lead_slow_ns",
+           "clock_register_max_slow_ns", "clock_sram_max_slow_ns")
 
 
 def read_figures(path):
@@ -55,15 +57,20 @@ def main():
 
     failed = 0
     insertion = values["clock_insertion_slow_ns"]
-    lead = values["sram_clock_lead_slow_ns"]
     verdict = "pass" if insertion <= MAX_INSERTION_NS else "FAIL"
     failed += verdict == "FAIL"
     print(f"{verdict:5} insertion delay at slow {insertion:.3f} ns (latest register "
           f"{values['clock_register_max_slow_ns']:.3f}, latest SRAM {values['clock_sram_max_slow_ns']:.3f}), "
           f"limit {MAX_INSERTION_NS:.1f} ns")
-    verdict = "pass" if lead >= MIN_SRAM_LEAD_NS else "FAIL"
+    lead = values["sram_read_clock_lead_slow_ns"]
+    verdict = "pass" if lead >= MIN_READ_LEAD_NS else "FAIL"
     failed += verdict == "FAIL"
-    print(f"{verdict:5} SRAM clock lead at slow {lead:.3f} ns, at least {MIN_SRAM_LEAD_NS:.1f} ns")
+    print(f"{verdict:5} SRAM read clock lead at slow {lead:.3f} ns, at least {MIN_READ_LEAD_NS:.2f} ns")
+    lead = values["sram_write_clock_lead_slow_ns"]
+    verdict = "pass" if WRITE_LEAD_NS[0] <= lead <= WRITE_LEAD_NS[1] else "FAIL"
+    failed += verdict == "FAIL"
+    print(f"{verdict:5} SRAM write clock lead at slow {lead:.3f} ns, {WRITE_LEAD_NS[0]:.2f} to "
+          f"{WRITE_LEAD_NS[1]:.2f} ns")
     return 1 if failed else 0
 
 

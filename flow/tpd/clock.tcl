@@ -72,19 +72,23 @@ foreach buffer $upstream {
 puts "clock root: [llength $upstream] cells ahead of it removed, $inverters of them inverters"
 
 # SRAM CLOCKS
-# The SRAMs' input hold at slow (0.6 to 1.4 ns) needs their clock ahead of the registers' by sram_clock_lead,
-# by the late arrival at slow. Each SRAM gets a buffer of its own, fed from a net of the tree above the clock
-# gates whose clock comes early enough.
-set sram_clock_lead 0.5
-set sram_clock_margin 0.1
+# Each SRAM port gets a clock buffer of its own, fed from a net of the tree above the clock gates whose clock
+# comes early enough, and a lead over the earliest register by the late arrival at slow. The read port (B_CLK)
+# leads by 0.75 ns, which its read captures need (clock to output 5.3 ns at slow). The write port (A_CLK) leads
+# by 0.3 ns only: its data arrive live from the extrinsic stage, so every picosecond of lead comes off their
+# setup, and its input hold (0.6 to 1.4 ns at slow) keeps about 0.25 ns at that lead.
+set sram_leads {B_CLK 0.75 A_CLK 0.3}
+set sram_clock_margin 0.05
 set sram_clock_buffer sg13g2_buf_8
 estimate_parasitics -placement
 set register_min 1e9
 foreach pin [register_clock_pins] {
     set register_min [expr {min($register_min, [lindex [clock_arrival $pin slow] 1])}]
 }
-set sram_target [expr {$register_min - $sram_clock_lead - $sram_clock_margin}]
-puts [format "SRAM clocks: registers from %.3f ns, SRAMs by %.3f ns" $register_min $sram_target]
+set sram_targets [dict map {pin lead} $sram_leads {expr {$register_min - $lead - $sram_clock_margin}}]
+set sram_target [tcl::mathfunc::max {*}[dict values $sram_targets]]
+puts [format "SRAM clocks: registers from %.3f ns, read clocks by %.3f ns, write clocks by %.3f ns" $register_min \
+    [dict get $sram_targets B_CLK] [dict get $sram_targets A_CLK]]
 
 # Taps are the nets from the root through buffers and inverters alone, up to the SRAMs' target, that carry the
 # rising edge.
@@ -117,6 +121,7 @@ set tap_delay 0.15
 set tap_window 0.3
 set tap_fanout 8
 set sram_buffers {}
+set sram_repeaters {}
 
 proc net_loads {net} {
     set loads 0
@@ -132,16 +137,17 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
-    foreach pin {A_CLK B_CLK} {
+    dict for {pin target} $sram_targets {
         [$inst findITerm $pin] connect $root_net
+        set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/$pin] \
+            -buffer_name sram_clock -net_name sram_clock]
+        lassign [[$inst findITerm $pin] getAvgXY] found x y
+        dict set sram_buffers $name/$pin [list [$block findInst [get_full_name $buffer]] [expr {$target - $tap_delay}] \
+            $x $y $target]
     }
-    set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins "$name/A_CLK $name/B_CLK"] \
-        -buffer_name sram_clock -net_name sram_clock]
-    lassign [[$inst findITerm A_CLK] getAvgXY] found x y
-    dict set sram_buffers $name [list [$block findInst [get_full_name $buffer]] [expr {$sram_target - $tap_delay}] $x $y]
 }
-for {set round 1} {$round <= 4} {incr round} {
-    dict for {name entry} $sram_buffers {
+for {set round 1} {$round <= 8} {incr round} {
+    dict for {pin entry} $sram_buffers {
         lassign $entry buffer latest pin_x pin_y
         set best {}
         foreach tap $taps {
@@ -171,7 +177,7 @@ for {set round 1} {$round <= 4} {incr round} {
             }
         }
         if {$best eq ""} {
-            error "no clock tap has room for the buffer of $name"
+            error "no clock tap has room for the buffer of $pin"
         }
         lassign $best rank net arrival x y
         set input [$buffer findITerm A]
@@ -180,24 +186,58 @@ for {set round 1} {$round <= 4} {incr round} {
         $buffer setLocation $x $y
     }
     estimate_parasitics -placement
-    set late 0
-    dict for {name entry} $sram_buffers {
-        lassign $entry buffer latest pin_x pin_y
-        set arrival [lindex [clock_arrival [get_pins $name/A_CLK] slow] 1]
-        puts [format "round %d: %-44s %.3f ns from %s" $round $name $arrival [[[$buffer findITerm A] getNet] getName]]
-        if {$arrival > $sram_target} {
-            dict set sram_buffers $name [list $buffer [expr {$latest - ($arrival - $sram_target) - 0.02}] $pin_x $pin_y]
-            incr late
+    set late {}
+    dict for {pin entry} $sram_buffers {
+        lassign $entry buffer latest pin_x pin_y target
+        set arrival [lindex [clock_arrival [get_pins $pin] slow] 1]
+        puts [format "round %d: %-50s %.3f ns (target %.3f) from %s" $round $pin $arrival $target \
+            [[[$buffer findITerm A] getNet] getName]]
+        if {$arrival > $target} {
+            dict set sram_buffers $pin [list $buffer [expr {$latest - ($arrival - $target) - 0.02}] $pin_x $pin_y $target]
+            lappend late [format "%s %.3f ns late" $pin [expr {$arrival - $target}]]
         }
     }
-    if {$late == 0} {
+    if {[llength $late] == 0} {
         break
     }
 }
+# A clock that is still late runs a long wire from a tap near the middle of the die: a second buffer halfway
+# along takes half of it.
+if {[llength $late] > 0} {
+    set late {}
+    dict for {pin entry} $sram_buffers {
+        lassign $entry buffer latest pin_x pin_y target
+        if {[lindex [clock_arrival [get_pins $pin] slow] 1] <= $target} {
+            continue
+        }
+        lassign [$buffer getLocation] x y
+        set repeater [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pin] \
+            -location [list [microns [expr {($x + $pin_x) / 2}]] [microns [expr {($y + $pin_y) / 2}]]] \
+            -buffer_name sram_clock -net_name sram_clock]
+        lappend sram_repeaters [get_full_name $repeater]
+    }
+    estimate_parasitics -placement
+    dict for {pin entry} $sram_buffers {
+        lassign $entry buffer latest pin_x pin_y target
+        set arrival [lindex [clock_arrival [get_pins $pin] slow] 1]
+        if {$arrival > $target} {
+            lappend late [format "%s %.3f ns late" $pin [expr {$arrival - $target}]]
+        }
+    }
+    puts "SRAM clocks: [llength $sram_repeaters] repeaters halfway"
+}
+
+# A late SRAM clock would first show after routing, where repair cannot help.
+if {[llength $late] > 0} {
+    error "SRAM clocks still late after eight rounds: [join $late {, }]"
+}
 
 # Repair leaves the SRAM clock buffers as they stand.
-dict for {name entry} $sram_buffers {
+dict for {pin entry} $sram_buffers {
     set_dont_touch [[lindex $entry 0] getName]
+}
+foreach repeater $sram_repeaters {
+    set_dont_touch $repeater
 }
 
 # CONSTRAINTS
@@ -232,4 +272,14 @@ report_figures 4_cts 1
 report_clock_tree 4_cts
 report_worst_paths 4_cts
 report_sram_hold 4_cts
+
+# SRAM read captures at slow, which the read clocks' lead is built for
+set read_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] -filter "name == B_CLK"]
+set path_end [find_timing_paths -from $read_clocks -path_delay max -corner slow]
+if {[llength $path_end] != 1} {
+    error "no SRAM read capture is timed at slow"
+}
+set read_slack [get_property $path_end slack]
+append_figures 4_cts [list [format "sram_read_wns_slow_ns %.3f" $read_slack]]
+puts [format "SRAM read captures at slow: worst %.3f ns, %s" $read_slack [expr {$read_slack >= 0.05 ? "above +0.05 ns" : "BELOW +0.05 ns"}]]
 save_stage 4_cts

@@ -5,9 +5,9 @@
 # (plan, Speed grade); the constraints themselves stay ideal, and the clock tree stage starts from a new session
 # without them.
 
-# The lead that the SRAM clock buffers are built for (flow/tpd/clock.tcl), and the delay of one level of the
+# The leads that the SRAM clock buffers are built for (flow/tpd/clock.tcl), and the delay of one level of the
 # gated subtrees at slow, fanout 8 (release 1.2's tree: 1.2 ns over four levels, run 020).
-set planned_sram_lead 0.6
+set planned_sram_leads {B_CLK 0.8 A_CLK 0.35}
 set planned_level_delay 0.3
 set planned_fanout 8
 
@@ -46,7 +46,10 @@ proc planned_gate_arrivals {} {
 proc apply_planned_arrivals {} {
     set gates [planned_gate_arrivals]
     in_each_mode {
-        set_clock_latency [expr {-$::planned_sram_lead}] [sram_clock_pins]
+        dict for {pin lead} $::planned_sram_leads {
+            set_clock_latency [expr {-$lead}] [get_pins -of_objects [get_cells -hierarchical \
+                -filter "ref_name == $::sram_master"] -filter "name == $pin"]
+        }
         # A latency on a pin of an ideal clock holds for the whole network behind it, so the gate's output
         # takes the registers' 0 again.
         foreach gate $gates {
@@ -55,8 +58,9 @@ proc apply_planned_arrivals {} {
             set_clock_latency 0 [get_pins $name/GCLK]
         }
     }
-    puts [format "planned arrivals: %d SRAM clock pins %.2f ns, %d gates %.2f to %.2f ns" \
-        [llength [sram_clock_pins]] [expr {-$::planned_sram_lead}] [llength $gates] \
+    puts [format "planned arrivals: %d SRAM clock pins, read %.2f ns and write %.2f ns, %d gates %.2f to %.2f ns" \
+        [llength [sram_clock_pins]] [expr {-[dict get $::planned_sram_leads B_CLK]}] \
+        [expr {-[dict get $::planned_sram_leads A_CLK]}] [llength $gates] \
         [tcl::mathfunc::min {*}[lmap gate $gates {lindex $gate 2}]] \
         [tcl::mathfunc::max {*}[lmap gate $gates {lindex $gate 2}]]]
     return $gates
