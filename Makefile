@@ -360,7 +360,7 @@ power-sources: $(BUILD)/6_final.odb flow/scripts/power_sources.py
 		--first-vdd $(CHIP_STRAP_FIRST_VDD) --toml signoff/tpd.toml
 
 # The release's layout picture (runs/layout-1.2.png) is this target's output, drawn from the final DEF at 5 um a pixel.
-LAYOUT_PICTURE ?= runs/layout-1.2.png
+LAYOUT_PICTURE ?= runs/layout-1.3.png
 layout-picture: $(BUILD)/6_final.odb flow/tpd/image.tcl
 	BUILD_DIR=$(BUILD) IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$(LAYOUT_PICTURE) IMAGE_RESOLUTION=5 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash flow/tpd/image.tcl > $(BUILD)/logs/layout_picture.log 2>&1
