@@ -12,14 +12,52 @@ TopMetal2 is left to the chip.
 ``make views`` builds the views into ``build/tpd/views/``: the GDS, a LEF
 abstract, Liberty timing models at the slow and the fast corner, the final
 netlist, the SPEF and the SDC. The LEF abstract and both Liberty models of
-each release are also committed under ``views/`` (release 1.2's in
-``views/1.2``).
+each release are also committed under ``views/`` (release 1.3's in
+``views/1.3``).
 
 The figures below are those of the release layout, built by the flow of
 commit 60920bf. Each names its source: "sign-off, run 013" for the sign-off
 command on that layout, "flow, run 012" for the flow's reports of it, and
 "run 010" for the few that were measured on the layout before the reset
 trees changed and were not measured again.
+
+Release 1.3
+-----------
+
+Release 1.3 is the faster grade: release 1.2's function at 168.96 MHz
+(5.918 ns), with the stream port budgets at 2.37 ns in and 3.0 ns out,
+in a new layout (run 026). For the chip:
+
+- The ports, the pins with their shapes, places and order, the outline and
+  the supply straps are release 1.2's. ``make check-views`` compares the
+  abstract in ``views/1.3`` with release 1.2's and finds the outline and
+  every pin equal.
+- Port timing keeps its budgets in both modes at every corner. The block's
+  worst setup at slow is +0.0987 ns and its worst hold at fast +0.0748 ns;
+  the stream inputs have +0.580 ns of setup at slow and +0.081 ns of hold
+  at fast, the stream outputs +1.509 ns and +0.164 ns (flow, run 026). The
+  port register skew is 0.079 ns at slow (sign-off, run 026). The timing
+  models in ``views/1.3`` are written from this layout at 5.918 ns.
+- The clock's mean arrival at the registers is 2.476 ns at slow and 1.067
+  ns at fast (sign-off, run 026), the latest register's 2.808 ns at slow,
+  and the register skew 0.345 ns. The chip's tree takes the ``clk`` pin as
+  a sink with the mean arrival as its insertion delay. Each SRAM has a read
+  clock (``B_CLK``) 0.941 ns and a write clock (``A_CLK``) 0.410 ns ahead
+  of the earliest register at slow (flow, run 026).
+- The assertion of ``rst_n`` reaches the ports one edge later than in
+  release 1.2: ``in_ready`` and ``out_valid`` fall right after the third
+  rising edge after the pin falls (the fourth near an edge), through a
+  synchronous clear that the port budgets cover. The release is unchanged.
+  The other outputs that the reset clears change within their output
+  budget after the same edge (reset report, run 026).
+- The 38,340 scan flops stand in 16 chains of 2,396 or 2,397 flops, which
+  ``tools/scan_shift.sh`` flushes on the final netlist (run 026). A load
+  takes 2,397 shift cycles, 95.9 us at 25 MHz. The chains are new, so the
+  chip's scan patterns must be generated from the release 1.3 netlist.
+- The block draws 312.88 mW on the testbench workload at 5.918 ns at the
+  typical corner (sign-off, run 026), 1.852 nJ a cycle against release
+  1.2's 1.822 nJ. With the chip's TopMetal2 crossings as the only feed
+  points the static drop is 0.196% on ``VDD`` and 0.238% on ``VSS``.
 
 Release 1.2
 -----------

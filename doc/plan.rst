@@ -868,14 +868,18 @@ Measures
   eight values), through its buffer tree. Each value now registers its own
   copy: 28 and 56 more flops an engine. Synthesized alone, the search's
   first stage fed so is about 0.26 ns faster.
-- SRAM clock lead. The reads need the lead (0.15 ns and more by the budget
-  below), and the live first write of a group loses it. The tree keeps
-  release 1.2's target, 0.5 ns plus 0.1 ns of margin over the earliest
-  register (0.684 ns reached in run 020): read captures +0.012 ns and the
-  worst live write -0.221 ns on release 1.2's layout (run 022), so the
-  write side, not the lead, is what the repair must take.
+- SRAM clock leads. The reads need the lead, and the live first write of a
+  group loses it one for one, so each SRAM port has a clock of its own.
+  ``B_CLK`` launches the reads and leads the earliest register by 0.75 ns
+  (read captures +0.012 ns with 0.684 ns on release 1.2's layout, run 022,
+  and +0.071 ns with 0.663 ns, run 024). ``A_CLK`` captures the writes and
+  leads by 0.3 ns, which the write port's input hold can give. The tree
+  builds both with 0.05 ns of margin and stops if one is late. On the
+  release 1.3 layout the leads came to 0.941 and 0.410 ns, the read
+  captures to +0.550 ns and the writes to +0.315 ns (run 026).
 - Placement is judged and repaired with the planned arrivals: the SRAM
-  clock pins 0.6 ns early and each clock gate's clock pin early by 0.3 ns
+  read clock pins 0.8 ns early, the write clock pins 0.35 ns early, and
+  each clock gate's clock pin early by 0.3 ns
   for each level of fanout 8 below it, the flops behind the gate at 0
   (``flow/tpd/planned_arrivals.tcl``). The sign-off constraints stay as
   they are; the tree stage starts without these latencies, and the SRAM
@@ -946,15 +950,18 @@ gate's subtree delay.
        capture flops' load), 5.53 to 5.66 ns with 5%. 5.918 - 0.2 -
        1.05 x 5.27 - 0.33 (scan flop setup) = -0.145 ns before any wire, so
        every read capture fails with ideal clocks and needs L >= 0.15 ns
-       plus its wire and the clock paths' 5%. With release 1.2's 0.684 ns
-       the worst capture has +0.012 ns (run 022).
+       plus its wire, the clock slew at the macro and the clock paths' 5%:
+       with 0.684 ns the worst capture had +0.012 ns (run 022) and with
+       0.663 ns +0.071 ns (run 024), so the read clock takes L = 0.75 ns.
    * - SRAM write inputs
      - Data and byte masks may arrive up to 0.38 ns after the macro's clock
        edge (setup -1.09 to -0.38 ns), addresses 0.2 ns after it, enables
        must arrive 0.85 ns before it. The lead is taken from every input
-       path: a write word has 5.918 - 0.2 - L + 0.38 = 6.10 - L ns from its
-       register's clock, and the soft output stage's first write of a group
-       drives the data pins with no further register.
+       path. The library's falling data setup allows 0.34 ns after the
+       edge, so a write word has 5.918 - 0.2 - L + 0.34 = 6.06 - L ns from
+       its register's clock, and the soft output stage's first write of a
+       group drives the data pins with no further register; the write
+       clock takes L = 0.3 ns.
    * - SRAM input hold
      - The macro's hold is 0.31 to 1.38 ns at slow (address 0.85 ns, data
        and masks up to 1.2 ns at sharp slews). Hold does not depend on the

@@ -149,9 +149,11 @@ Own checks
        unrouted nets of the last layout stage, against the pending list.
    * - ``flow/scripts/check_clock.py``
      - Insertion delay of the final tree at the slow corner against 3.0 ns,
-       and the SRAM clock lead over the earliest register against 0.5 ns.
-       Fails on a figures file with an insertion delay of 3.12 ns, or
-       without the lead.
+       and the SRAM clocks' lead over the earliest register: the read
+       clocks 0.75 ns or more, the write clocks 0.25 to 0.45 ns. Fails on a
+       figures file with an insertion delay of 3.12 ns, with a read lead of
+       0.663 ns (run 024's), or without a lead, as on run 024's layout,
+       whose single SRAM clock gives neither figure.
    * - ``flow/scripts/check_scan_chains.py``
      - Each scan chain of the final netlist runs from ``scan_in[k]`` to
        ``scan_out[k]`` through buffers and inverters, every scan flop is on
@@ -167,6 +169,17 @@ Own checks
      - Sequential equivalence of the RTL with a mutant given as a patch, at
        the ports of a chosen module. Fails on the packer mutant at the
        packer's own ports.
+   * - ``tools/reset_bench.sh``
+     - The edge at which ``in_ready`` and ``out_valid`` fall after ``rst_n``
+       falls in mid traffic, in the simulator, below. Fails with
+       ``tests/faults/reset_async_handshake.patch``
+       (``tools/reset_bench_fault.sh``).
+   * - ``flow/tpd/reset_report.tcl``
+     - The reset trees, recovery and removal, and every output that a
+       clear changes, timed with the clear arcs followed against its output
+       budget at slow and fast (``make reset-report``). Failed on run 024's
+       layout, where ``out_valid`` and ``in_ready`` fell through two clears
+       0.259 and 0.223 ns late at slow (run 026).
    * - ``tools/access_bench.sh``
      - Extrinsic SRAM reads and write store loads against the pass
        schedule in the simulator, below. Fails with
@@ -520,6 +533,29 @@ and access testbenches passed. Sign-off's mutants caught 30 of 30 over all
 modules and 16 of 20 in control logic in 816 s, with release 1.2's four
 survivors (92, 101, 104, 106), answered under Mutant survivors; no new
 survivor needs a test.
+
+Reset testbench
+---------------
+
+The reset testbench (``tb/reset/tpd_reset_tb.sv``) is written from the
+interface specification's Reset section. It streams frames at full rate
+and drives ``rst_n`` low an eighth of a period after an edge E0:
+
+- with a frame packet open and a decoded word held by ``out_ready`` low,
+  ``in_ready`` and ``out_valid`` must stay high at the samples after E1
+  and E2 with the held word unchanged, be low at both samples after E3,
+  and stay low until the release;
+- with ``out_ready`` random and words moving (three trials), both must be
+  low at every sample from E3 to the release;
+- after the release, ``in_ready`` must rise within six edges, and a frame
+  sent after it must come out as a decoded-bit packet and a status packet
+  with their flags;
+- in test mode, ``in_ready`` and ``out_valid`` must be low after E1.
+
+It passed on the RTL of commit 8501702 in 2 s of simulation, and failed on
+the earlier asynchronous clear of both registers (the planted fault),
+where both fell after E2. It does not check that ``out_data`` and its flags
+change exactly at E3; the reset report times those changes.
 
 Known limits
 ------------

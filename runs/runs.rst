@@ -242,3 +242,12 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - n/a
      - n/a
      - n/a
+   * - 026
+     - 8501702, 2403a14, e690c39
+     - release 1.3's layout: synchronous handshake clear and separate SRAM read and write clock leads; record run (sign-off's slack, clocks, power, IR, routing and the rest)
+     - +0.0987 (sign-off)
+     - 0
+     - +0.0748 (fast, sign-off)
+     - 21 gcells at global route
+     - 0 (router)
+     - 240,381
