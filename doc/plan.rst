@@ -480,17 +480,16 @@ Budgets
      - 5.918 - 3.0 - 0.2 = 2.718 ns from the last register to an output pin
        (6.51 - 3.3 - 0.2 = 3.01 ns up to release 1.2).
    * - SRAM read path
-     - The macro's clock-to-output is 5.25 to 5.39 ns at the slow corner.
-       5.918 - 0.2 - 5.39 x 1.05 = 0.06 ns remain for wire, skew and the
-       scan flop's setup (0.13 to 0.49 ns), so the capture flops sit at the
-       DOUT pins and the macro clock's lead over them closes the path
-       (Speed grade). At 6.51 ns 0.65 ns remained.
+     - The macro's clock-to-output is 5.27 ns at the capture flops' load at
+       the slow corner. 5.918 - 0.2 - 5.27 x 1.05 = 0.18 ns remain for wire,
+       skew and the scan flop's setup (0.13 to 0.49 ns), so the capture
+       flops sit at the DOUT pins and the read clock's lead over them
+       closes the path (Speed grade).
    * - SRAM input hold
-     - The macro's hold times are 0.2 to 1.03 ns at slow (address 0.85 ns,
-       bit mask 1.03 ns at sharp slews) against about 0.4 ns of flop
-       clock-to-output. The macro clock pins are early leaves of the tree by
-       0.5 ns or more at the slow corner, and delay cells in the channels
-       take what remains.
+     - Given under Speed grade, from the macro's library at slow, against
+       about 0.4 ns of flop clock-to-output. The macro clock pins are early
+       leaves of the tree, and delay cells in the channels take what
+       remains.
    * - Insertion delay
      - 3.0 ns or less at slow. A 1.6 mm trunk, four or five levels of
        fanout 8 and one gating level come to about 2.9 ns by estimate, so
@@ -716,10 +715,10 @@ scan clock, and in capture each gate follows its enable.
 
 An enable is a register output and at most one AND gate. At the slow
 corner the gate's clock arrives before its leaf flops by the delay of the
-gated subtree. The tree builder does not clone a gate, so the 1,352 flops
+gated subtree. The tree builder does not clone a gate, so the 1,408 flops
 behind the transform's output gate take four levels of fanout 8 below it,
-about 1.2 ns. The enable then has 6.51 - 0.2 - 1.2 - 0.5 (clock to output)
-- 0.2 (gate) - 0.15 (latch setup) = 4.3 ns for its wire.
+about 1.2 ns. The enable then has 5.918 - 0.2 - 1.2 - 0.5 (clock to output)
+- 0.2 (gate) - 0.15 (latch setup) = 3.67 ns for its wire.
 At the fast corner the enable changes after its register's clock, which
 comes after the gate's clock, so hold is met by the order of the tree.
 
@@ -956,15 +955,15 @@ gate's subtree delay.
    * - SRAM write inputs
      - Data and byte masks may arrive up to 0.38 ns after the macro's clock
        edge (setup -1.09 to -0.38 ns), addresses 0.2 ns after it, enables
-       must arrive 0.85 ns before it. The lead is taken from every input
+       must arrive up to 0.97 ns before it. The lead is taken from every input
        path. The library's falling data setup allows 0.34 ns after the
        edge, so a write word has 5.918 - 0.2 - L + 0.34 = 6.06 - L ns from
        its register's clock, and the soft output stage's first write of a
        group drives the data pins with no further register; the write
        clock takes L = 0.3 ns.
    * - SRAM input hold
-     - The macro's hold is 0.31 to 1.38 ns at slow (address 0.85 ns, data
-       and masks up to 1.2 ns at sharp slews). Hold does not depend on the
+     - The macro's hold at slow is 0.17 to 1.38 ns on addresses and 0.45 to
+       1.20 ns on data and masks, by slew. Hold does not depend on the
        period: the window between the slowest and the fastest input path,
        5.918 - 0.2 + 0.38 - 1.2 = 4.9 ns for data, is the same whatever L,
        which only moves it. Delay cells in the channels take what L leaves.
