@@ -577,6 +577,10 @@ Known limits
 - The access testbench runs in our simulator only, not in Verilator, on
   the ``workload`` and ``early_stop`` cases, with no reset in the middle of
   a frame; its checks pause from reset assertion to release.
+- The sky130 reference netlist fails all twelve testbench runs with wrong
+  decoded words since the speed grade's RTL (run 027; the same at commit
+  0209d1f), while the RTL, the IHP netlist and its proof pass. The cause is
+  not found.
 - The sky130 netlist needs flip-flop primitives rewritten for Verilator,
   which otherwise passes data through several flops on one edge. The port
   check writes that copy under ``build/`` at run time.

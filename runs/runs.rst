@@ -251,3 +251,12 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - 21 gcells at global route
      - 0 (router)
      - 240,381
+   * - 027
+     - e690c39
+     - release 1.3's sign-off: make signoff in a clean clone, SIGNOFF PASS (32 passed); every own check but the sky130 reference port check
+     - +0.0987 (sign-off)
+     - 0
+     - +0.0748 (fast, sign-off)
+     - n/a
+     - 0 (drc, lvs)
+     - 240,381
