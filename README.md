@@ -79,9 +79,8 @@ clean clone of commit e690c39 gave `SIGNOFF PASS tpd: 32 passed; not
 applicable: frozen, levels` with the release bars and the power goal, and
 every own check passed but one: the sky130 reference netlist failed all
 twelve testbench runs with wrong decoded words (run 027, Open below). `.ci/run` from a clean clone of commit
-398fddc with an empty HOME passed 21 of 21 steps in 23 min 50 s and rebuilt
-the same final DEF (`33ddf506`). Later commits change documents, run
-records and `signoff/pending` rows of the project's own only.
+18a1e52 with an empty HOME passed 21 of 21 steps in 23 min 9 s and rebuilt
+the same final DEF (`33ddf506`). Later commits change documents only.
 
 Closed for release 1.3:
 
