@@ -260,3 +260,12 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - n/a
      - 0 (drc, lvs)
      - 240,381
+   * - 028
+     - c6b3a9e's RTL, the sky130 port check at 6.51 ns
+     - sky130 reference port check alone: 12 of 12 runs at 6.51 ns, 0 of 12 at 5.918 ns on the same netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -7,7 +7,9 @@ build=${1:-build/tpd}
 runs_file=${2:-tb/runs.txt}
 threads=${THREADS:-${NUM_THREADS:-4}}
 run_timeout=${RUN_TIMEOUT:-900}
-period_ns=5.918
+# 6.51 ns is the sky130 source's core clock (153.6 MHz). The kit's SRAM model gives read data 3 ns
+# after the falling edge, so it meets the next rising edge only at periods above 6 ns.
+period_ns=6.51
 kit=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref
 out=$build/sky130
 bench=$out/bench
