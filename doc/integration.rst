@@ -625,9 +625,10 @@ What was run and what was not
 Run 027 is release 1.3's release run: ``make signoff`` from a clean
 checkout of commit e690c39, which rebuilt run 026's layout to the same
 final DEF and ended with ``SIGNOFF PASS`` with the release bars. Every own
-check passed but the sky130 reference port check, whose netlist failed all
-twelve testbench runs with wrong decoded words; that netlist is not part of
-the block. The kit's extra DRC rules have not run on release 1.3's
+check passed but the sky130 reference port check. Run 028 ran that check
+alone on the same RTL at 6.51 ns, the sky130 source's clock, and the sky130
+netlist passed all twelve testbench runs; that netlist is not part of the
+block. The kit's extra DRC rules have not run on release 1.3's
 layout; they found no marker on release 1.2's (run 021).
 
 Run 015 is the release run: ``make signoff`` from a clean checkout of

@@ -137,7 +137,8 @@ Own checks
      - Four-state simulation: no control output is unknown after reset.
        Fails with ``--early``, which checks before the reset has acted.
    * - ``scripts/port_check_sky130.sh``
-     - The sky130 netlist of the same RTL against the twelve runs.
+     - The sky130 netlist of the same RTL against the twelve runs, at
+       6.51 ns.
    * - ``scripts/port_check_ihp.py``
      - No sky130 cell, macro or constraint in the IHP database, and one IHP
        counterpart for every sky130 memory, clock gate and root buffer.
@@ -577,10 +578,10 @@ Known limits
 - The access testbench runs in our simulator only, not in Verilator, on
   the ``workload`` and ``early_stop`` cases, with no reset in the middle of
   a frame; its checks pause from reset assertion to release.
-- The sky130 reference netlist fails all twelve testbench runs with wrong
-  decoded words since the speed grade's RTL (run 027; the same at commit
-  0209d1f), while the RTL, the IHP netlist and its proof pass. The cause is
-  not found.
+- The sky130 reference netlist runs at 6.51 ns, not at release 1.3's
+  5.918 ns: the kit's sky130 SRAM model gives read data 3 ns after the
+  falling edge, which meets the next rising edge only at periods above
+  6 ns. At 6.51 ns it passes all twelve runs (run 028).
 - The sky130 netlist needs flip-flop primitives rewritten for Verilator,
   which otherwise passes data through several flops on one edge. The port
   check writes that copy under ``build/`` at run time.

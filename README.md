@@ -66,6 +66,7 @@ in run 017's and release 1.0's in run 015's.
 | Static IR drop per rail, fed at the chip's TopMetal2 crossings | 3% or less | 0.196% / 0.238% (ir check, run 026) |
 | Group loop, first read to last extrinsic write | 40 cycles or less | 26 and 40 (loop check, run 027 and CI) |
 | Frame interval, four iterations, early stop off | 675 cycles or less | 612 cycles sustained, from the ninth frame (bench, runs 025 and 026) |
+| sky130 reference netlist, top-level testbench | every run passes | 12 of 12 at 6.51 ns, the sky130 clock (sky130 port check, run 028) |
 | Synthesized cells | 230,000 (locked ceiling) | 171,616 (size check, run 026) |
 | Router violations, antennas, DRC, LVS | 0 | 0 (routing, antenna, drc and lvs checks, run 027) |
 | Kit's extra DRC rules | no marker | not run on release 1.3's layout (open); no marker on release 1.2's, run alone (run 021) |
@@ -77,8 +78,9 @@ in run 017's and release 1.0's in run 015's.
 Release 1.3 (168.96 MHz) is **signed off** at the head: `make signoff` in a
 clean clone of commit e690c39 gave `SIGNOFF PASS tpd: 32 passed; not
 applicable: frozen, levels` with the release bars and the power goal, and
-every own check passed but one: the sky130 reference netlist failed all
-twelve testbench runs with wrong decoded words (run 027, Open below). `.ci/run` from a clean clone of commit
+every own check passed but the sky130 reference port check (run 027),
+which passes all twelve runs at the sky130 clock, 6.51 ns, run alone on
+the same RTL (run 028). `.ci/run` from a clean clone of commit
 18a1e52 with an empty HOME passed 21 of 21 steps in 23 min 9 s and rebuilt
 the same final DEF (`33ddf506`). Later commits change documents only.
 
@@ -107,6 +109,9 @@ Closed for release 1.3:
   traffic and fails on the old asynchronous clear (design review T7).
 - The reset feed: three buffers, depth 1, no chain; recovery +2.890 ns at
   slow (run 026).
+- The sky130 reference port check: the sky130 netlist of the release 1.3
+  RTL passes all twelve testbench runs at 6.51 ns, the sky130 source's
+  core clock (run 028).
 - Release 1.3's views in `views/1.3`, rebuilt equal by sign-off, with the
   abstract equal to release 1.2's in outline and every pin.
 - The kit's extra DRC rules on release 1.2's layout, run alone, with no
@@ -122,11 +127,6 @@ Open and known limits (`signoff/pending`):
   the machine alone for about three hours and 39 GB (run 021), which did
   not fit beside the release run; the release run's DRC without them
   passed.
-- The sky130 reference netlist fails all twelve testbench runs with wrong
-  decoded words in `make signoff`'s port check (run 027), at the head and
-  at commit 0209d1f alike, while the RTL and the IHP netlist pass; the
-  cause is not found. The sky130 netlist is a reference, not part of the
-  block.
 - The `out_ready` input keeps no port register skew target of its own in
   the tree stage (design review T5); it has +0.580 ns at slow (run 026).
 - The reset feed's branch nets are kept from repair (design review T6);
