@@ -269,3 +269,12 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - n/a
      - n/a
      - n/a
+   * - 029
+     - e999a4e, c48cacb
+     - release 1.2's placement rebuilt; release 1.3's power check alone and its power by unit and kind, flops and clock gates, against release 1.2
+     - +0.135 (1.3, placement); -0.778 (1.2, placement)
+     - 0 (1.3); -3.305 (1.2)
+     - n/a
+     - n/a
+     - n/a
+     - 210,206 (1.3); 208,476 (1.2), at placement

@@ -112,6 +112,8 @@ Closed for release 1.3:
 - The sky130 reference port check: the sky130 netlist of the release 1.3
   RTL passes all twelve testbench runs at 6.51 ns, the sky130 source's
   core clock (run 028).
+- Release 1.3 against release 1.2 at placement, in flops and clock gates,
+  and in power by unit and kind (run 029), beside run 027's final figures.
 - Release 1.3's views in `views/1.3`, rebuilt equal by sign-off, with the
   abstract equal to release 1.2's in outline and every pin.
 - The kit's extra DRC rules on release 1.2's layout, run alone, with no
