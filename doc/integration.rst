@@ -571,7 +571,7 @@ What the chip must keep
   check at the release runs without the density rules and without the
   kit's extra rules (sign-off, run 013). The chip's metal fill covers the
   block, and density is checked on the chip after that fill. The kit's
-  extra rules ran on the release layout with no marker (run 015).
+  extra rules ran on release 1.3's layout with no marker (run 030).
 - The flow and sign-off timed the block at the corners below, and each
   view is made at the same corner and parasitics. The kit's extraction
   rules are nominal only, so routed capacitance is scaled by 1.12 for the
@@ -628,8 +628,8 @@ final DEF and ended with ``SIGNOFF PASS`` with the release bars. Every own
 check passed but the sky130 reference port check. Run 028 ran that check
 alone on the same RTL at 6.51 ns, the sky130 source's clock, and the sky130
 netlist passed all twelve testbench runs; that netlist is not part of the
-block. The kit's extra DRC rules have not run on release 1.3's
-layout; they found no marker on release 1.2's (run 021).
+block. The kit's extra DRC rules ran alone on release 1.3's
+layout after it and found no marker (run 030).
 
 Run 015 is the release run: ``make signoff`` from a clean checkout of
 commit 778eb9a, which builds the block and its views from empty, runs the

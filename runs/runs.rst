@@ -278,3 +278,12 @@ are synthesized cells for runs 001 and 003 and placed cells after that.
      - n/a
      - n/a
      - 210,206 (1.3); 208,476 (1.2), at placement
+   * - 030
+     - c48cacb (run 026's layout)
+     - the kit's extra DRC rules on release 1.3's layout, alone: no marker
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (extra rules)
+     - n/a

@@ -69,7 +69,7 @@ in run 017's and release 1.0's in run 015's.
 | sky130 reference netlist, top-level testbench | every run passes | 12 of 12 at 6.51 ns, the sky130 clock (sky130 port check, run 028) |
 | Synthesized cells | 230,000 (locked ceiling) | 171,616 (size check, run 026) |
 | Router violations, antennas, DRC, LVS | 0 | 0 (routing, antenna, drc and lvs checks, run 027) |
-| Kit's extra DRC rules | no marker | not run on release 1.3's layout (open); no marker on release 1.2's, run alone (run 021) |
+| Kit's extra DRC rules | no marker | no marker, run alone (run 030) |
 | Mutants caught, all / control | 85% / 70% | 100% / 80%, the same four survivors (mutants check, run 027) |
 | Line and branch coverage | 90% | 100% / 100% (coverage check, run 027) |
 
@@ -81,8 +81,9 @@ applicable: frozen, levels` with the release bars and the power goal, and
 every own check passed but the sky130 reference port check (run 027),
 which passes all twelve runs at the sky130 clock, 6.51 ns, run alone on
 the same RTL (run 028). `.ci/run` from a clean clone of commit
-18a1e52 with an empty HOME passed 21 of 21 steps in 23 min 9 s and rebuilt
-the same final DEF (`33ddf506`). Later commits change documents only.
+c48cacb with an empty HOME passed 21 of 21 steps in about 22 min and
+rebuilt the same final DEF (`33ddf506`). Later commits change documents,
+run records and `signoff/pending` only.
 
 Closed for release 1.3:
 
@@ -116,8 +117,8 @@ Closed for release 1.3:
   and in power by unit and kind (run 029), beside run 027's final figures.
 - Release 1.3's views in `views/1.3`, rebuilt equal by sign-off, with the
   abstract equal to release 1.2's in outline and every pin.
-- The kit's extra DRC rules on release 1.2's layout, run alone, with no
-  marker (run 021).
+- The kit's extra DRC rules on release 1.3's layout, run alone, with no
+  marker (run 030).
 - The interface specification's statements on when an engine starts a
   frame, the frame interval, the latency, a refused beat, `in_ready` after
   a frame's last beat and the output word rate, and the integration notes
@@ -125,10 +126,6 @@ Closed for release 1.3:
 
 Open and known limits (`signoff/pending`):
 
-- The kit's extra DRC rules have not run on release 1.3's layout. They need
-  the machine alone for about three hours and 39 GB (run 021), which did
-  not fit beside the release run; the release run's DRC without them
-  passed.
 - The `out_ready` input keeps no port register skew target of its own in
   the tree stage (design review T5); it has +0.580 ns at slow (run 026).
 - The reset feed's branch nets are kept from repair (design review T6);
