@@ -79,11 +79,9 @@ Release 1.3 (168.96 MHz) is **signed off** at the head: `make signoff` in a
 clean clone of commit e690c39 gave `SIGNOFF PASS tpd: 32 passed; not
 applicable: frozen, levels` with the release bars and the power goal, and
 every own check passed but the sky130 reference port check (run 027),
-which passes all twelve runs at the sky130 clock, 6.51 ns, run alone on
-the same RTL (run 028). `.ci/run` from a clean clone of commit
-c48cacb with an empty HOME passed 21 of 21 steps in about 22 min and
-rebuilt the same final DEF (`33ddf506`). Later commits change documents,
-run records and `signoff/pending` only.
+which now passes (run 028, under Closed). `.ci/run` from a clean clone of commit
+ca3ea1e with an empty HOME passed 21 of 21 steps in 1,204 s and rebuilt
+the same final DEF (`33ddf506`). Later commits change the README only.
 
 Closed for release 1.3:
 
